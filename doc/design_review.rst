@@ -1,0 +1,135 @@
+=============
+Design review
+=============
+
+Rows R1 to R11 are the faults found in the plan before design work, each shown by a
+failing case, with the fix now in "Snoop ring stop specification". Rows S1 to S4 are
+further cases found by reading the plan against the requirements. The last column names
+the run that covers each fix.
+
+.. note:: None of the runs in the last column has been made yet. Each row gets its result
+   when its run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At full load two results a cycle reach the output stage, but the decision port
+       moved one 16-bit decision a cycle. The backlog stalled the dispatcher at half the
+       rate, 1,000 snoops per 1000 cycles.
+     - serious
+     - 8-bit decision fields, two lane fields per transfer in global order, per-core
+       forward queues that take both lanes
+     - bench workload run (throughput figure)
+   * - R2
+     - With every slot reserved at each window start, a snoop injected after cycle 0 still
+       holds a slot at the next start. Under moderate load some stops waited for most of
+       a long run.
+     - serious
+     - reservation on demand through the reserve header bit, and injection only in cycle
+       0 after a close that saw it
+     - Murphi message model, bench run with the R2 case
+   * - R3
+     - With one core's ready low for a long time at full load, the order queue needs an
+       entry per window and fills long before the reorder buffers. A close that cannot be
+       stored leaves the stop in an order the others do not share.
+     - serious
+     - one entry per nonzero window, 16 entries, hold at fewer than 4 free, thresholds
+       derived for the closes that follow
+     - Murphi message model, bench run with the R3 case
+   * - R4
+     - An allocation overwrites an owned victim before its back-invalidation reaches the
+       owner. A remote READ_UNIQUE for the victim right after misses and is not forwarded,
+       while the owner still holds the line modified.
+     - serious
+     - 4-entry victim buffer per bank, compared on every lookup and freed by the
+       holders' reports, and an allocation waits while it is full
+     - Murphi pipeline model, bench run with the R4 case
+   * - R5
+     - A core evicts a clean line and requests it again at once. With the bank busy, the
+       eviction, which had no bound on its wait, lands after the new request and clears
+       the new presence bit.
+     - serious
+     - same-line check on the inject queue head, and an eviction takes its bank after 8
+       cycles of waiting
+     - bench run with the R5 case
+   * - R6
+     - The single-pick debug bit, applied by dropping lane 1's valid after the pick,
+       still advances the order position by two, so a snoop is lost and its requester
+       never gets an answer.
+     - serious
+     - the bit gates the second pick through one kept net at the pick loop's input
+     - revision B bench run with the R6 case
+   * - R7
+     - Both respin changes touched the one-cycle pick loop. A spare gate up to 30 um away
+       adds about 80 to 100 ps at SS, and nothing may be resized, so a base loop closed
+       near zero slack fails revision B.
+     - serious
+     - READ_SHARED holds its bank two cycles in revision A already, so change 1 acts at
+       E4. The base closes the loop with at least 100 ps of slack, with a spare group in
+       the dispatcher.
+     - pick loop slack in the base sign-off, revision B sign-off
+   * - R8
+     - With 380 ps budgets each half of a hop may take 442 ps, so two abutted stops need
+       884 ps against 822 ps.
+     - serious
+     - ring ports constrained tighter than the specification's 380 ps, at 461 ps since
+       S3, and the abutment stated in the integration notes
+     - flat timing of two abutted stops
+   * - R9
+     - A source with three snoops in a window takes three consecutive order positions.
+       With two head entries the third waits for a macro read and the pick slips.
+     - moderate
+     - three head entries per source
+     - bench run with the R9 case
+   * - R10
+     - With the bank taken above the set index, all lines of a page fall in one bank and
+       a streaming run of updating lookups issues every other cycle.
+     - moderate
+     - bank from line bits 2:0 (1:0 at 4 banks)
+     - bench run with the R10 case
+   * - R11
+     - The plan gave no power figure, Vt policy or macro clocking, so the grid, the SLVT
+       limit and the SRAM paths had nothing to be checked against.
+     - moderate
+     - power estimate and grid sizing, RVT and LVT synthesis with SLVT only from repair,
+       SRAM clock pins balanced with their flops
+     - IR run, SLVT script, clock report
+   * - S1
+     - A core acknowledges a back-invalidation late, after a newer request has put it
+       back in the set for the same line. Applied to the set, the acknowledgment clears
+       the new presence bit and a later write misses the core.
+     - serious
+     - mark bit 39 of the eviction report. A marked report touches only the victim
+       buffer.
+     - bench run with the S1 case
+   * - S2
+     - The filter SRAMs are never cleared, so after reset their random rows read as full
+       sets of valid ways. Lookups find false hits and allocations evict false victims
+       with back-invalidations.
+     - serious
+     - every row zeroed after each core reset, with inject and evict ready low until it
+       is done
+     - bench run with the S2 case, bench runs on the netlists from random memory contents
+   * - S3
+     - At 411 ps each way the two halves of a hop take the whole 822 ps, leaving nothing
+       for the wire at the ring's turns or for clock skew between stops when 16 stops
+       close the ring.
+     - serious
+     - 100 ps link allowance, ring ports constrained at 461 ps, link allowance included in
+       the flat timing of two stops and stated in the integration notes
+     - flat timing of two abutted stops
+   * - S4
+     - The clear-owner flag is constant 0 in revision A, so synthesis can remove its
+       registers and the bank logic behind them. Change 1 of revision B would then need
+       new instances.
+     - serious
+     - clear-owner path kept through synthesis from ``filter_decode`` to every bank, and
+       checked in the base netlist before freeze
+     - check of the base netlist before freeze, revision B equivalence check

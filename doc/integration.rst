@@ -1,0 +1,113 @@
+=================================
+Snoop ring stop integration notes
+=================================
+
+The chip places the stop 16 times from one netlist, one per cluster, and joins the
+copies into a bidirectional ring. The chip supplies the clocks, the resets and each stop's
+number, connects the cluster ports to the cores and the response network, and runs the
+master of the register ring. Ports and formats are given in "Snoop ring stop interface".
+
+Ring abutment
+-------------
+
+Stop k drives stop k+1 (modulo 16) clockwise and stop k+1 drives stop k
+counter-clockwise:
+
+* ``ring_cw_slot_out`` and ``ring_cw_notify_out`` of stop k go to ``ring_cw_slot_in``
+  and ``ring_cw_notify_in`` of stop k+1,
+* ``ring_ccw_slot_out`` and ``ring_ccw_notify_out`` of stop k+1 go to
+  ``ring_ccw_slot_in`` and ``ring_ccw_notify_in`` of stop k.
+
+The clockwise ports are on the west (in) and east (out) edges, so stops placed side by
+side abut. A link is wire and buffers only. A register on a link would break the
+one-cycle hop on which delivery and the window order depend.
+
+The block keeps a link allowance of 100 ps. On every link, turns of the ring included,
+the link delay plus the clock skew between the hop registers of the two stops must stay
+within 100 ps. The block's ring ports are constrained at 461 ps in and out, which leaves
+361 ps for each half of a hop inside a stop and 100 ps for the link within the 822 ps of a
+hop. The flat timing of two abutted stops checks the hop with 100 ps of external delay on
+the link.
+
+Stop numbers
+------------
+
+``stop_id`` is a strap. Stop k gets the number k, so the clockwise neighbour of stop k
+has the number k+1 modulo 16, and the 16 numbers are all different. The strap must be
+constant while ``core_rst_n`` is high, and it may change only while the core reset is
+asserted.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (847 ps) reaches all 16 stops, and its skew between neighbours counts in
+the link allowance. ``cfg_clk`` (5 ns) is asynchronous to it.
+
+``core_rst_n`` is active low and synchronous to ``core_clk``. The chip asserts it at all
+16 stops together and releases it in the same cycle at all of them, so that every stop
+samples the release at the same edge and starts window 0 in the same cycle. A core reset
+at fewer than 16 stops is not allowed. After the release each stop zeroes its filter for
+256 cycles, and the cluster ports take no request or report until that is done.
+
+``cfg_rst_n`` is active low and synchronous to ``cfg_clk``, and it may be applied at one
+stop alone. While it is asserted at a stop, every register ring packet that passes that
+stop is lost.
+
+Cluster and register ring budgets
+---------------------------------
+
+The cluster ports are constrained at 340 ps in and out on ``core_clk``, the register
+ring ports at 2.5 ns in and out on ``cfg_clk``. The budgets count from the mean clock
+arrival at the port registers of the block, and the chip side of each path must fit in
+them.
+Every output of the block comes from a register.
+
+Register ring master
+--------------------
+
+The master is one node of the register ring. Its output drives ``reg_ring_in`` of one
+stop, and ``reg_ring_out`` of the stop before it drives the master's input. The master
+keeps these rules:
+
+* A packet is three flits in consecutive cycles with valid high: a header (bit 7 = 0 for
+  a request, bit 6 = 1 for a write, bits 5:4 = 0, bits 3:0 the target stop), the register
+  address and the data, any value for a read.
+* At least one cycle with valid low separates two packets.
+* The answer returns as a packet with header bit 7 set, the same address and the
+  register's value, after the write for a write. Answers return in the order of the
+  requests.
+* A run of fewer than three flits is a fragment of a lost packet and is discarded.
+* A packet that has not returned within one trip round the ring, one ``cfg_clk`` cycle
+  per stop plus the master's own delay, is lost. A lost write may have taken effect, so
+  the master reads the register back before writing it again.
+* A counter snapshot is a write to SNAPSHOT, reads of STATUS until bit 0 is 0, and reads
+  of the snapshot bytes. SNAPSHOT is written only while STATUS[0] is 0.
+
+Supply
+------
+
+VDD and VSS are pins on M7, the top layer of the grid in the block, and the chip grid
+connects to them from above. The static drop in the block, at most 3% per rail, is
+counted from these pins. The drop in the chip up to the pins adds to it, so the chip
+budget must leave these 3% to the block.
+
+The block leaves a keep-out of 50 x 40 um on its south edge, its west side one third of
+the block width from the south-west corner, for one of the chip process and thermal
+monitors. The block has no cells and no M1 to M5 routing there. Its M6 and M7 straps and
+wires cross it.
+
+Scan
+----
+
+The block has 16 scan chains, chains 0 to 14 on ``core_clk`` and chain 15 on
+``cfg_clk``. The chip must
+
+* hold ``scan_en`` at 0 in function mode, because it also opens every clock gate,
+* drive every ``scan_in`` bit, from its own chains or tied,
+* connect ``scan_out`` to its own chains or leave it open,
+* shift with both clocks at 100 MHz on their own pins.
+
+ASAP7 scan flops have only a QN output, so the chains invert. Patterns must be made from
+the netlist of the block.
+
+.. note:: The length of each chain is entered here after the chains are stitched.

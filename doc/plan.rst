@@ -1,0 +1,911 @@
+=============================
+Snoop ring stop specification
+=============================
+
+Design
+------
+
+The stop joins one cluster of four cores to the chip's snoop ring. The chip has 16
+clusters, and 16 copies of the stop, one per cluster, form a bidirectional ring. A core's
+request leaves its cluster as a snoop, is injected into the ring at its own stop and is
+delivered to the other 15 stops. Each stop copies the snoops that reach it into a
+reorder buffer for the snoop's source stop, learns the global order from a notification
+vector that all stops merge over an 8-cycle window, and sends the snoops, two per cycle
+and in that order, to a snoop filter. The filter tracks the lines held by the four L2
+caches of its cluster, forwards each snoop to the cores that must see it and reports
+one decision per snoop to the response network. All stops walk the same vector, so
+all 16 filters see the snoops in the same order. The ordering follows the notification
+network of "SCORPIO: 36-Core Shared Memory Processor Demonstrating Snoopy Coherence on a
+Mesh Interconnect" (sections "Globally-Ordered Virtual Network" and "Notification
+Network"), mapped onto a ring.
+
+The top module is ``srs_stop``. Core logic runs on ``core_clk`` (847 ps) and the
+register ring with its registers on ``cfg_clk`` (5 ns), which is asynchronous to it.
+The parameter ``NUM_BANKS`` sets the number of filter banks, 8 as planned or 4. Ports,
+bit formats and registers are given in "Snoop ring stop interface", and the chip side of
+the block in "Snoop ring stop integration notes".
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - instances
+     - function
+   * - ``ring_lane``
+     - 2
+     - hop registers of one direction, receive, insert and remove
+   * - ``window_order``
+     - 1
+     - window counter, notification merge, hold and reserve, order queue
+   * - ``reorder_buffer``
+     - 16
+     - 64 x 64 two-port macro FIFO and three-entry head buffer for one source
+   * - ``dispatcher``
+     - 1
+     - picks the next two snoops in order, bank and result stalls, eviction issue
+   * - ``filter_decode``
+     - 2
+     - update flags of one lane
+   * - ``filter_bank``
+     - ``NUM_BANKS``
+     - 256 x 256 single-port macro, compare, update, victim buffer
+   * - ``cluster_out``
+     - 1
+     - ordered results, per-core forward queues, decision port
+   * - ``cluster_in``
+     - 1
+     - inject and eviction queues, same-line check
+   * - ``reg_ring``
+     - 1
+     - register ring node, registers, counters, crossings
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers ``srs_ram_2p64x64``,
+``srs_ram_sp256x256``, ``srs_clock_gate`` and ``srs_sync2``.
+
+.. note:: The measured cell count of each unit is added to this table after the first
+   synthesis.
+
+Clocks, resets and windows
+--------------------------
+
+All core logic is clocked on the rising edge of ``core_clk`` and the register ring on
+``cfg_clk``. Both resets are active low and synchronous to their clock. Each is
+registered twice on entry by two flops that reset to 0 (in reset), and the second flop
+is the internal synchronous reset of its domain.
+
+Let t0 be the first rising edge of ``core_clk`` that samples ``core_rst_n`` high. The
+internal core reset is released after edge t0+1, and the cycle between edges t0+1 and
+t0+2 is cycle 0 of window 0. A window is 8 cycles, so window n occupies cycles 8n to
+8n+7 counted from that cycle. A 3-bit counter gives the cycle within the window and a
+4-bit counter the window number modulo 16. The close of window n is the rising edge at
+the end of its cycle 7. The chip releases ``core_rst_n`` in the same cycle at all 16
+stops, so all stops start window 0 in the same cycle and the windows stay aligned
+around the ring.
+
+Function
+--------
+
+A snoop is 64 bits: even parity, transaction ID, requester core and stop, opcode and a
+37-bit line address of a 64-byte line. A snoop is local when its requester stop equals
+``stop_id``. The opcode sets the class of the snoop, whether its lookup holds the bank
+for two cycles (hold2), and whether a local snoop may allocate a filter entry (alloc).
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 12 40 12 12 24
+
+   * - opcode
+     - name
+     - class
+     - hold2
+     - alloc when local
+   * - 0
+     - READ_SHARED
+     - read
+     - yes
+     - yes
+   * - 1
+     - READ_UNIQUE
+     - write
+     - yes
+     - yes
+   * - 2
+     - UPGRADE
+     - write
+     - yes
+     - yes
+   * - 3
+     - READ_ONCE
+     - read
+     - no
+     - no
+   * - 4
+     - WRITE_UNIQUE
+     - write
+     - yes
+     - no
+   * - 5 to 14
+     - reserved, handled as READ_ONCE
+     - read
+     - no
+     - no
+   * - 15
+     - BACK_INVALIDATE, sent by a stop to its own cores only. An injected one is
+       handled as READ_ONCE.
+     - read
+     - no
+     - no
+
+Ring transport
+--------------
+
+Each direction, clockwise (cw) and counter-clockwise (ccw), has one 72-bit slot register
+and one 32-bit notification register in the stop. These are the hop registers, and the
+ring outputs come straight from them, so a slot or a notification moves one stop per
+cycle. A slot carries a valid bit, the hold and reserve bits, the source stop, one
+reserved bit and the snoop ("Snoop ring stop interface", section "Ring slot").
+
+A snoop travels both ways at once. The cw copy is delivered to stops src+1 to src+8 and
+the ccw copy to stops src-1 to src-7 (modulo 16), so a valid slot that reaches a stop
+is always meant for it. The stop is the last receiver of a cw slot when
+``(stop_id - src) mod 16 = 8`` and of a ccw slot when ``(src - stop_id) mod 16 = 7``.
+The last receiver forwards the slot with valid cleared. Its hold and reserve bits are
+still merged, and the source and snoop bits pass unchanged. Each receiver writes the
+snoop into its reorder buffer for src at the edge at which it forwards the slot.
+
+In cycle c the stop injects the head of its inject queue when all of these hold:
+
+* injection is allowed in this window (section "Notification and window order"),
+* fewer than 3 snoops have been injected in this window,
+* both incoming slots are free, that is invalid or ending here at their last receiver,
+* the same-line check passes (section "Cluster ports"),
+* filter initialization is done.
+
+The snoop is written into both outgoing slot registers with valid set, the source set to
+``stop_id`` and bit 64 cleared, and at the same edge into the reorder buffer for its own
+source. No register bit gates injection. The own count for window n is the
+number of snoops injected in window n-1 (0 to 3). A snoop injected in cycle 7 enters the
+registers at the close and counts in the window that closes.
+
+Each direction has 16 slot registers around the ring, 128 slot cycles a window, and a
+cw copy takes 8 of them, so the ring carries at most 16 snoops a window on average. That
+equals the dispatch rate of two per cycle.
+
+Reservation on demand
+~~~~~~~~~~~~~~~~~~~~~
+
+A snoop injected after cycle 0 is still on the ring at the next window start, so a stop
+can find its incoming slots taken window after window. A stop sets ``own_reserve`` in
+cycle 0 of window n, and keeps it for the rest of window n, when its inject queue head
+was waiting, injection was allowed in window n, and it could not inject because an
+incoming slot was taken. After a close that saw the reserve bit, all stops inject
+only in cycle 0 of the next window. The ring then carries only cycle-0 snoops, which
+reach their last receivers within 8 cycles, so all slots are free at the start of the
+window after that and the waiting stop injects then. Bursts of three remain possible
+while no stop is waiting.
+
+Notification and window order
+-----------------------------
+
+The notification vector holds 2 bits per stop, stop i at bits 2i+1:2i. The hold and
+reserve bits in the headers of both slot registers follow the same merge. Each outgoing
+register is loaded
+
+* at the close of window n-1 with the stop's own value only, which is its own count for
+  window n at the bits of ``stop_id`` and its ``own_hold`` and ``own_reserve`` as they
+  stand in cycle 7,
+* at the end of cycles 0 to 6 of window n with the OR of the incoming register and the
+  own value.
+
+.. list-table:: Merge at stop j in window n
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - cycle
+     - cw input holds own values of
+     - ccw input holds own values of
+     - outgoing register loaded at the end of the cycle with
+   * - 0
+     - j-1
+     - j+1
+     - incoming OR own
+   * - k = 1 to 6
+     - j-1 to j-1-k
+     - j+1 to j+1+k
+     - incoming OR own
+   * - 7
+     - j-1 to j-8
+     - j+1 to j+8
+     - own value for window n+1 (the close)
+
+During cycle 7 of window n the stop computes
+
+* ``V = cw_notify_in | ccw_notify_in | own vector``,
+* ``hold_seen = cw_in.hold | ccw_in.hold | own_hold``,
+* ``reserve_seen = cw_in.reserve | ccw_in.reserve | own_reserve``,
+
+and uses them at the close. Stops j-8 and j+8 are the same stop, so V holds the counts
+of all 16 stops and is the same at all stops.
+
+A stop at distance d of 1 to 7 contributes its hold and reserve bits as they were in
+cycle 7-d, and the stop at distance 8 as they were loaded at the previous close. The
+values of ``hold_seen`` and ``reserve_seen`` agree at all stops when the bits of each
+stop are steady through the window. A hold raised during window m and still high at its
+close is loaded at that close and reaches all stops by the close of m+1, which is what
+the thresholds below rely on. A reserve set in cycle 0 of window n reaches the stops at
+distance 1 to 7 by the close of n, and the opposite stop one window later. The opposite
+stop cannot block the waiting stop at a window start, because its snoop from cycle c of
+1 to 7 is then c stops short of the waiting stop on either ring, and its snoop from
+cycle 0 ends at or before the waiting stop.
+
+Injection in window n+1 follows from the close of window n:
+
+* nothing if ``hold_seen``,
+* otherwise only in cycle 0 if ``reserve_seen``,
+* otherwise in any cycle, at most 3.
+
+If V is nonzero at the close of window n, the entry (V, start = n mod 16) is written into
+the order queue at that edge. The entry orders the snoops injected during window n-1:
+stop s = start first, then s+1 to s+15 (modulo 16), and the snoops of each stop in its
+injection order, oldest first. For example, with start 14 and counts of 1 at stop 15 and
+2 at stop 1, the order is the snoop of stop 15, then the two of stop 1. The snoops of
+window n-1 have reached all stops by this close, because the last cw receiver of a
+snoop injected at the close of n-1 writes it at the close of n.
+
+Hold flow control
+-----------------
+
+``own_hold`` is evaluated every cycle. It is 1 when the reorder buffer of any source has
+fewer than 10 free entries of its 67 (64 in the macro and 3 in the head buffer), or when
+the order queue has fewer than 4 free entries of its 16. A close that saw
+``hold_seen`` stops all injection in the next window. A close must always find room in
+the order queue, because a lost window would leave this stop in an order that the other
+15 do not share.
+
+The threshold of 10 of 67 covers what can still arrive after ``own_hold`` rises at stop k
+in window m. The bit is loaded at the close of m at the latest, all stops see it at the
+close of m+1, and nothing is injected in m+2. Until then a source can still deliver the
+snoops of window m-1 that are in flight, those it injects in the rest of window m and
+those of window m+1. That is three windows at three a window, 9 snoops, and one more can
+arrive at the edge at which the check is made, 10 in all. A buffer that saw 10 or more
+free entries therefore takes all snoops that follow, even when the dispatcher takes
+none.
+
+The threshold of 4 of 16 covers the closes that still write an entry after the order
+queue is seen with fewer than 4 free. If ``own_hold`` rises in window m, the closes of m
+and m+1 write entries for windows m-1 and m, and the close of m+2 writes one for window
+m+1, the last window with injection. The close of m+3 finds V zero. Three entries fit in
+the 3 free entries that raised the hold. If the queue had 4 free when checked in cycle
+7, the close of m leaves 3, the hold rises in window m+1 and the same count applies from
+there.
+
+The Murphi message model in "Ordering models" covers injection, reservation,
+notification, order and hold.
+
+Reorder buffer and head buffers
+-------------------------------
+
+There is one reorder buffer per source stop, 16 in all with its own source. Each
+is a 64 x 64 two-port macro FIFO followed by a three-entry head buffer in flops, and its
+snoops leave in arrival order. At most one snoop per cycle arrives for a source. When
+the macro part is empty and the head buffer has room, counting macro reads in flight, an
+arriving snoop is written straight into the head buffer, otherwise into the macro. The
+macro is read at most once a cycle to refill the head buffer.
+
+A head entry holds the 64-bit snoop with its bank (line bits 2:0 at 8 banks, 1:0 at 4),
+hold2 and alloc, computed on entry, so the pick loop reads flops only. The dispatcher pops
+0, 1 or 2 head entries a cycle and never more than are present. The hold rule keeps the
+buffer from overflowing, and an assertion checks it.
+
+Dispatcher
+----------
+
+In each cycle the dispatcher picks the next one or two snoops in global order from the
+head entry of the order queue and the 16 head buffers. Lane 0 carries the earlier. The
+pick is a single loop closed in one cycle, because each pick depends on the one before.
+
+The first candidate A is the next snoop in order. It goes when
+
+* its head entry is present,
+* its bank is free in the next lookup slot,
+* it does not allocate, or its bank's victim buffer is sure to have a free entry at E4,
+  whatever the lookups already in flight to that bank do,
+* the result buffering has a credit.
+
+The second candidate B is the snoop after A in order within the same order entry. B never
+comes from the next entry. B goes when A goes and
+
+* ``second_pick_permit`` is 1,
+* bank(B) differs from bank(A) and B's bank is free,
+* the allocation rule above holds for B,
+* the result buffering has two credits.
+
+``second_pick_permit`` is one net at the input of the pick loop. Revision A drives it
+with a constant 1 and keeps it through synthesis (``keep`` attribute), and revision B
+gates it with the synchronized ``SINGLE_PICK`` bit (section "Revision B").
+
+A lookup with hold2 makes its bank busy for the pick in the next cycle. The dispatcher
+issues the head of the eviction queue on its bank when that bank is free and no snoop
+takes it in this cycle, and the eviction then uses the bank for two cycles. An eviction
+that has waited 8 cycles at the head of the queue makes its bank busy for snoops until it
+is issued. A snoop whose bank is busy stalls the pick and the snoops behind it, so the
+banks see the lookups in global order. An order entry is popped when its last snoop is
+picked.
+
+The dispatch register (E2) holds, for each lane, the valid bit, the snoop and its bank.
+
+Filter
+------
+
+Bank interleave
+~~~~~~~~~~~~~~~
+
+The bank is taken from the lowest line bits, so adjacent lines fall in different banks
+and a streaming run spreads over all of them.
+
+.. list-table:: Line address split
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - ``NUM_BANKS``
+     - bank
+     - set
+     - tag
+   * - 8
+     - line[2:0]
+     - line[10:3]
+     - line[36:11], 26 bits
+   * - 4
+     - line[1:0]
+     - line[9:2]
+     - line[36:10], 27 bits
+
+Entry format
+~~~~~~~~~~~~
+
+Each bank is one 256 x 256 single-port SRAM. Its row is a set, eight ways of 32 bits,
+way w at bits 32w+31:32w. A way is valid when its presence bits are nonzero.
+
+.. list-table:: Way format
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - 25:0
+     - tag bits 25:0
+   * - 29:26
+     - presence, bit 26+i for core i
+   * - 30
+     - owner
+   * - 31
+     - 0 at 8 banks, tag bit 26 at 4 banks
+
+Update flags
+~~~~~~~~~~~~
+
+``filter_decode``, one instance per lane in the E2 to E3 stage, derives the update flags
+from the opcode and locality: allocate, set_presence, clear_presence, set_owner,
+clear_owner and invalidate. Evictions use the same flags.
+
+.. list-table:: Update flags (core c is the requester or reporter)
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - request
+     - revision A
+     - revision B adds
+   * - READ_SHARED, local
+     - allocate, set_presence(c)
+     - clear_owner
+   * - READ_SHARED, remote
+     - none, the bank is still held two cycles
+     - clear_owner
+   * - READ_UNIQUE or UPGRADE, local
+     - allocate, invalidate, set_presence(c), set_owner
+     -
+   * - READ_UNIQUE or UPGRADE, remote
+     - invalidate
+     -
+   * - WRITE_UNIQUE, local or remote
+     - invalidate
+     -
+   * - READ_ONCE, reserved opcodes
+     - none
+     -
+   * - unmarked eviction report of core c
+     - clear_presence(c)
+     -
+
+A bank applies the flags to the hit way in this order: invalidate (presence and owner to
+0), clear_owner, clear_presence, set_presence, set_owner. A way whose presence becomes 0
+is invalid and its owner bit is written 0. On a miss only an allocating lookup changes the
+set. Revision A never sets clear_owner, but its net runs from each ``filter_decode``
+through the lane registers to the update logic of every bank and is kept through
+synthesis, so that revision B changes only ``filter_decode``.
+
+Lookup and forward
+~~~~~~~~~~~~~~~~~~
+
+In E3 the SRAM reads the set. In E4 the eight ways and the four victim buffer entries of
+the bank are compared, the result is registered and, for an updating lookup, the new row
+is written at the same edge. The bank is busy for this second cycle. A hit is a valid way
+with an equal tag. A victim entry matches when it has presence bits and holds the line.
+
+The present cores are the presence bits of the hit way OR those of a matching victim
+entry, read before the update. The lookup finds a hit owner when the hit way or the
+matching victim entry has its owner bit set. The forward mask is
+
+* for the read class, the present cores if a hit owner was found, and no core otherwise,
+* for the write class, the present cores,
+
+in both cases without the requester core when the snoop is local. The snoop is forwarded
+to the cores in the mask. The decision field ("Snoop ring stop interface", section
+"Decision field") reports the mask, the owned bit (a hit owner was found and the mask is
+nonzero) and the shared bit. For the read class, shared is 1 when the presence of the
+line in the set after the update, with the bit of the requester core (snoop bits 46:45)
+cleared, is nonzero. For the write class it is 0.
+
+Allocation and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss with allocate takes the lowest-index invalid way of the set and writes the tag with
+the set_presence and set_owner flags. If all eight ways are valid, the victim is the way
+at the bank's replacement pointer. The pointer is 3 bits, 0 after reset, and advances by
+one after every victim eviction. The victim's line (its tag with this set and this bank),
+presence and owner move into a free victim buffer entry, and a BACK_INVALIDATE for the
+victim line is forwarded to each core in the victim's presence, right after the
+allocating snoop in that core's order.
+
+Victim buffer
+~~~~~~~~~~~~~
+
+Each bank has a victim buffer of 4 entries (line, presence, owner). Each lookup compares
+it, so a later snoop for a victim still reaches the cores that hold it until they have
+dropped it. An entry with no presence bits is free.
+
+Evictions and marked acknowledgments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster reports a dropped line on the eviction port with its core and a mark bit. A
+marked report acknowledges a BACK_INVALIDATE. A core sends one for each BACK_INVALIDATE
+it receives, whether or not it still held the line. An unmarked report says that the core
+dropped the line on its own.
+
+* A marked report from core c clears bit c of the matching victim entry. If no entry
+  matches, nothing changes. It never touches the set.
+* An unmarked report from core c applies clear_presence(c) to the line in the set and
+  changes nothing on a miss. It never touches the victim buffer.
+
+A marked report therefore cannot clear the presence of a newer entry for the same line.
+An eviction is applied two cycles after it is issued, and a report accepted at edge t is
+applied within 48 cycles. It waits behind at most three other reports, each report takes
+its bank at the latest 8 cycles after reaching the head of the queue, once an earlier use
+of that bank has ended, and the update follows two cycles after issue.
+
+Parity errors
+~~~~~~~~~~~~~
+
+A snoop whose 64 bits have odd parity makes no update and is not forwarded. Its decision
+field has the valid and parity error bits set and no other bit. It still takes its order
+position and its bank slot, with bank and hold2 taken from its bits as received.
+
+Initialization after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs keep whatever they hold through a reset, which would read as full sets of
+random lines. After each core reset the stop therefore writes zero to all 256 rows of
+every bank, all banks in parallel, in 256 cycles. Inject and evict ready stay low and the
+stop injects nothing until this is done. Victim buffers and replacement pointers reset to
+0.
+
+Cluster ports
+-------------
+
+``cluster_in`` holds an inject queue of 4 snoops and an eviction queue of 4 reports.
+Each port is ready when its queue has room, initialization is done and the core reset is
+released. The inject queue head is not injected while the eviction queue holds a report
+whose core and line equal the requester core (bits 46:45) and the line of the snoop.
+Once issued to its bank, such a report is applied two cycles later, long before the
+snoop can reach a bank. A later request from the same core for the line therefore finds
+the eviction applied.
+
+``cluster_out`` takes the registered results of both lanes, keeps them in global order
+and drives the decision port and the four forward ports. One transfer on the decision
+port carries the two lane fields of a dispatch pair, lane 0 in bits 7:0. Each forward
+port has a queue that takes both lanes forwarding to the same core and the
+BACK_INVALIDATE that follows each of them. Order between different ports is free. When
+the result buffering is full the dispatcher stops, so a core that holds its ready low
+backs up through the dispatcher into the reorder buffers and raises hold. No snoop is
+lost.
+
+Pipeline and latency
+--------------------
+
+The decision latency is counted from the close of a window to the edge at which
+``cluster_decision_valid`` rises with the decision of that window's first snoop in order,
+with the dispatcher and banks idle and ready high.
+
+.. list-table:: Pipeline from a window close
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - edge
+     - stage
+     - action at the edge
+   * - E1
+     - close
+     - V and start written into the order queue. All snoops of the entry are already in
+       their reorder buffers.
+   * - E2
+     - dispatch
+     - pick made in the cycle after E1, lanes registered with snoop and bank
+   * - E3
+     - read
+     - bank address and enable captured by the SRAM, update flags registered
+   * - E4
+     - compare
+     - ways and victim entries compared, result registered, updated row and victim entry
+       written
+   * - E5
+     - ordered result
+     - decision fields and forwards of the pair enter the result buffering
+   * - E6
+     - port
+     - port registers loaded, ``cluster_decision_valid`` rises
+
+The latency is therefore 5 cycles, E1 to E6, against the specification's limit of 8.
+Later snoops of the window follow at two a cycle. The testbench reports it as the figure
+``decision_latency_cycles``. Its throughput figure ``snoops_per_kcycle`` counts valid lane
+fields per 1000 cycles in steady state, with all 16 stops injecting one snoop per window
+at spread addresses (line[2:0] equal to the snoop's position in global order modulo 8,
+random tags). The ideal is 2000 and the goal at least 1980. The throughput workload uses
+the hit rates of a 16-cluster system, where about 1 in 16 remote snoops finds a local
+copy and 1 in 16 snoops is local.
+
+.. note:: The measured latency and throughput figures are entered here from the testbench
+   runs.
+
+Register ring and registers
+---------------------------
+
+The register ring is an 8-bit ring on ``cfg_clk`` through all 16 stops and the chip's
+master. Each stop forwards flits from ``reg_ring_in`` to ``reg_ring_out`` one cycle later.
+A packet is three flits in consecutive cycles: a header with the response and write bits
+and the target stop, a register address and a data byte. A request for this stop is
+answered in place. The stop sends the header back with the response bit set, the same
+address and the register's value, after the write for a write request. All other packets
+pass unchanged. Flit formats and packet rules are given in "Snoop ring stop interface".
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - address
+     - name
+     - use
+   * - 0x00
+     - STOP_ID
+     - the strap as seen by the stop
+   * - 0x01
+     - CONTROL
+     - SINGLE_PICK (revision B) and COUNT_ENABLE
+   * - 0x02
+     - STATUS
+     - snapshot busy, filter initialization done
+   * - 0x03
+     - SNAPSHOT
+     - a write starts a counter snapshot
+   * - 0x04 to 0x0B
+     - SNOOPS, FORWARDS
+     - 32-bit snapshots of dispatched snoops and of lookups that forwarded
+   * - 0x0C to 0x0F
+     - PARITY_ERRORS, HOLD_WINDOWS
+     - 16-bit saturating snapshots of parity errors and of closes that saw hold
+
+The counters are in ``core_clk``, are cleared by a core reset and count while the
+synchronized COUNT_ENABLE is 1. ``cluster_out`` gives the decision events at the ordered
+result stage and ``window_order`` a pulse at each close that saw hold.
+
+Control bits reach ``core_clk`` through ``srs_sync2``, and the initialization done bit
+reaches ``cfg_clk`` the same way. The counters cross by a four-phase handshake. A write
+to SNAPSHOT raises a request, which reaches ``core_clk`` through ``srs_sync2``. The core
+side then copies the counters into a register that stays stable while the request is
+high and raises an acknowledge, which returns through ``srs_sync2``. The ``cfg_clk`` side
+loads its shadow registers when the synchronized acknowledge rises and then lowers the
+request, and the core side lowers the acknowledge in turn. STATUS[0] is 1 from the write
+until the shadow registers are loaded.
+
+Reset of one domain
+-------------------
+
+Either reset alone leaves the other domain running. While a domain is in reset, that is
+while its reset pin is low or its two-flop pipeline has not released, every valid and
+ready output of the domain is 0 and no port of the domain accepts a transfer.
+
+A core reset clears the queues, buffers, counters and pipeline registers of the core
+domain and drops their contents. The ring outputs are all zero (empty slots and zero
+vectors) and the ring inputs are ignored. After the release the stop starts window 0,
+forwards slots, merges notifications, zeroes the filter and only then raises inject and
+evict ready. The register ring keeps working. STATUS[1] falls and rises again when the
+new initialization is done, the synchronized control bits are taken again from CONTROL
+two cycles after the release, and a snapshot in progress completes after the release.
+The chip applies a core reset at all 16 stops in the same cycle, because a stop that
+restarts alone loses the window alignment and the order that the other stops share.
+
+A cfg reset may be applied at one stop alone. ``reg_ring_out_valid`` is 0, incoming flits
+are dropped, CONTROL returns to 0x02 and the shadow registers to 0. A packet cut by the
+start or the end of the reset is lost and the master times out. The core domain keeps
+running. The counters keep counting, because COUNT_ENABLE is 1 at its reset value, and in
+revision B the second pick is permitted again once the cleared SINGLE_PICK has passed its
+synchronizer. A snapshot in progress is abandoned. The core side sees the request fall
+and lowers its acknowledge.
+
+Floorplan and clocking
+----------------------
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - target
+   * - setup corner
+     - SS, 0.63 V, 100 C, with OCV
+   * - hold corners
+     - SS and FF
+   * - ``core_clk``
+     - 847 ps, uncertainty 25 ps setup and 8 ps hold
+   * - ``cfg_clk``
+     - 5 ns, asynchronous to ``core_clk``, uncertainty 150 ps setup and 8 ps hold
+   * - shift mode
+     - both clocks at 100 MHz on their own pins, every clock gate open through
+       ``scan_en``
+   * - ring ports
+     - 461 ps in and out, tighter than the specification's 380 ps
+   * - cluster ports
+     - 340 ps in and out
+   * - register ring
+     - 2.5 ns in and out on ``cfg_clk``
+   * - Vt mix
+     - SLVT at most 28% of instances
+   * - static IR drop
+     - at most 3% on each rail
+   * - routing
+     - signal routing on M2 to M7
+
+Port budgets count from the mean clock arrival at the port registers.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core is a rectangle of about 1.6:1 with the long side east-west, sized for a starting
+utilization of 62% (section "Sizes and margins"). The clockwise ring and notification
+enter on the west and leave on the east, and the counter-clockwise ones the reverse. The
+cluster ports are on the north. The register ring, clocks, resets, ``stop_id`` and scan
+are on the south, clear of the keep-out.
+
+A keep-out of 50 x 40 um on the south edge, its west side one third of the core width
+from the south-west corner, is left to one of the chip's process and thermal monitors. It
+holds no cells and no routing or grid on M1 to M5.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+::
+
+           north: cluster ports
+   +-----+---+-----+--------------------------+-----+---+-----+
+   | F   |   | F   |  reorder row, 8 macros   | F   |   | F   |
+   | MY  | c | R0  |  dispatcher, outputs     | MY  | c | R0  |
+   |     | h |     |== ring belt, hop regs ===|     | h |     |
+   | F   | a | F   |  reorder row, 8 macros   | F   | a | F   |
+   | MY  | n | R0  | [keep-out]   reg ring    | MY  | n | R0  |
+   +-----+---+-----+--------------------------+-----+---+-----+
+   west: cw in, ccw out         south         east: cw out, ccw in
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - group
+     - macros
+     - placement
+   * - filter, west and east
+     - 4 each
+     - two columns of two banks per side with their pin edges facing a common channel
+       of about 20 um. The west column is mirrored (MY) and the east column unmirrored
+       (R0), because the macros have their pins on the west edge. The compare and
+       update logic of the four banks sits in the channel.
+   * - reorder, north and south
+     - 8 each
+     - one row north and one row south of the ring belt, R0, pins west
+
+Only lookup requests and results travel between a bank channel and the centre, so the
+256-bit row traffic stays beside its macro. The centre holds the ring belt at mid-height
+with the hop registers and the order logic, the reorder rows north and south of it, the
+dispatcher between them and the output stage near the north pins. The macros block M1 to
+M4, so the ring crosses them on M6 and M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid is sized for the macros (8 x 4 mW for the filter banks, 16 x 1 mW for the
+reorder macros, 48 mW together) and the logic, estimated at 60 to 100 mW at TT. At 0.7 V
+that is up to 148 mW, or about 211 mA on each rail. A static drop of 3% is 21 mV per
+rail, so the grid from the supply pins to the farthest cell may have about 0.1 ohm per
+rail. The grid has the row rails, vertical M5 straps that reach the macros' M4 supply
+pins and stop short of the keep-out, M6 and M7 straps that cross it, and VDD and VSS pins
+on M7, the top grid layer.
+
+.. note:: Strap widths and pitches are entered here with the drop measured by the first
+   IR run. The logic power figure is an estimate until the workload's power is measured.
+
+Clocks and Vt
+~~~~~~~~~~~~~
+
+The SRAM clock pins are balanced with the flops that feed and read the macros, because
+the read, compare and write paths run between macro and flops. The Liberty views of both
+macros have a typical corner only, so the paths through a macro are timed on an estimate.
+Synthesis maps to RVT and LVT cells. SLVT cells come only from timing repair, which must
+stay under the limit of 28% of instances.
+
+.. note:: The SLVT share and the skew at the SRAM clock pins are entered here from the
+   routed design.
+
+Scan, clock gating and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design has full scan on 16 chains, chains 0 to 14 on ``core_clk`` and chain 15 on
+``cfg_clk``, stitched by location after the first global placement. ASAP7 scan flops have
+only a QN output, so the chains invert. Every register group with an enable is clocked
+through ``srs_clock_gate``, whose test enable is ``scan_en``.
+
+Spare groups of mixed gates and scan flops on ``core_clk`` are placed after global
+placement and before the clock tree, at least 1.5% of instances in all. Groups near the
+register ring also hold ``cfg_clk`` flops. A group within 30 um of every cell means a
+grid pitch of at most 42 um (30 um times the square root of 2), and one group sits inside
+the dispatcher. Spare flops hang on existing clock leaf nets and sit in the scan chains.
+Spare inputs are tied through M2 or above, so that a metal change can free them.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 30 12 26 32
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_256x256``, filter bank
+     - 8
+     - 33.25 x 84.0
+     - 22,344
+   * - ``fakeregfile_64x64``, reorder FIFO
+     - 16
+     - 8.36 x 28.0
+     - 3,745
+   * - total
+     -
+     -
+     - 26,089
+
+At 4 banks the macros take 11,172 + 3,745 = 14,917 um2.
+
+With about 10,000 um2 of standard cells, 36,089 um2 at 62% utilization needs a core of
+58,208 um2. At 1.6:1 that is about 305 x 191 um. Two columns of banks and a channel take
+2 x 33.25 + 20 = 86.5 um on each side, which leaves 132 um in the centre for a reorder row
+of 8 x 8.36 = 67 um. Two banks stacked take 168 of the 191 um height.
+
+.. note:: The cell area is an estimate. The outline is recomputed from the first
+   synthesis, at 4 banks as well if that is chosen.
+
+The ports need 208 pins on each of the west and east edges, 390 on the north and 59 on
+the south, which leaves at least 0.78 um of edge per pin.
+
+Hop budget
+~~~~~~~~~~
+
+A hop runs from the hop register of stop k through its exit half, the link and the entry
+half of stop k+1 to the next hop register, within one period less the setup uncertainty.
+The ring is closed by 16 stops, so at least its turns carry real wire, and the stops'
+clock arrivals differ. The block keeps a link allowance L for the longest link delay plus
+the inter-stop clock skew.
+
+.. list-table:: Hop budget
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period less setup uncertainty, 847 - 25
+     - 822
+   * - link allowance L, link delay plus inter-stop clock skew
+     - 100
+   * - each half, (822 - 100) / 2
+     - 361
+   * - ring port input and output delay, 847 - 25 - 361
+     - 461
+
+The specification's 380 ps would leave 442 ps for each half, 884 ps for two, which does
+not fit in 822 ps. The flat timing of two abutted stops adds L as an external delay on the
+link.
+
+Order queue depth
+~~~~~~~~~~~~~~~~~
+
+An entry is written at most once a window. At full load each entry holds 16 snoops, which
+the dispatcher takes at two a cycle in the 8 cycles before the next close, so normal
+operation holds one or two entries. The rest of the 16 entries absorbs a stall of the
+result side. Hold rises at 13 entries in use, about 100 cycles of backlog at one entry a
+window, and the 3 entries above the threshold take the closes that follow (section "Hold
+flow control").
+
+Head buffer depth
+~~~~~~~~~~~~~~~~~
+
+A source has at most three consecutive order positions in a window. A head buffer of
+three entries holds the whole run, so the dispatcher takes it at two a cycle without
+waiting for the macro, whose refill read can only start once the pops that make room are
+known. With two entries the third snoop of a run would wait for a macro read.
+
+Victim buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+With the hit rates of a 16-cluster system, 1 in 16 snoops is local. At two snoops a cycle
+over 8 banks a bank sees at most one local allocating snoop every 64 cycles on average.
+An entry is held from the allocation's E4 until the last marked acknowledgment is applied,
+which includes the forward to the core, the core's answer and at most 48 cycles in the
+eviction path. Four entries let each entry stay 4 x 64 = 256 cycles before an allocation
+waits, which leaves about 200 cycles for the core to answer. A burst that outruns the
+acknowledgments makes allocations wait, which costs rate but not correctness.
+
+Result credits
+~~~~~~~~~~~~~~
+
+The dispatcher takes one credit for each snoop it picks and gets it back when the
+lookup's decision and forwards have left the result buffering. With all ready inputs
+high, a credit taken in pick cycle p returns at the transfer at the end of cycle p+5 (E2
+at the end of p, E6 at the end of p+4) and can be used again in cycle p+6. Two picks a
+cycle over these 6 cycles need 12 credits. Fewer credits cap the rate below two a cycle.
+A core that takes fewer than two forwards a cycle slows the dispatcher through the
+credits, and the forward-heavy run records the rate reached.
+
+.. note:: The credit count is confirmed against the result path of ``cluster_out`` once
+   its RTL is written. A transport register added in placement adds two credits per
+   cycle of latency.
+
+Revision B
+----------
+
+Revision B is a metal-only respin that carries two changes. Each change uses at most 30
+gates taken from spares. No instance is added, removed, moved or resized, and every layer
+below V1 matches the base, as a layer XOR of the two GDS shows. Each change is proved
+equivalent to the patched RTL by equivalence check and signed off again at the same
+limits. Both revisions are delivered.
+
+Change 1 follows a revision of the L2 protocol, in which a READ_SHARED that hits an
+entry with the owner bit set clears that bit in the same update. ``filter_decode`` sets
+clear_owner for READ_SHARED, local or remote, and the bank applies it at E4. READ_SHARED
+already holds its bank for two cycles in revision A, so the pick loop is not touched.
+The clear_owner path from each ``filter_decode`` through the lane registers to every
+bank is kept through synthesis in revision A, and the base netlist is checked for it
+before freeze.
+
+Change 2 implements CONTROL[0] SINGLE_PICK, reset 0, which limits the dispatcher to one
+snoop per cycle for debug. It uses one ``cfg_clk`` spare flop with its write-enable,
+reset and read-back gates, two ``core_clk`` spare flops as the synchronizer, and one
+gate that drives ``second_pick_permit`` low while the synchronized bit is 1. The bit
+gates the second pick at the loop's input, because gating lane 1's valid after the pick
+would still advance the order position by two and lose a snoop. The base closes the pick
+loop with at least 100 ps of setup slack for the spare gate and its wire, and a spare
+group sits inside the dispatcher.
+
+.. note:: The pick loop's slack in the base and the spare cells used and left are entered
+   here after the base sign-off and the respin.
