@@ -1,0 +1,6 @@
+// tie cell for the project's own simulations; sign-off builds its own from the Liberty
+module TIEHIx1_ASAP7_75t_R (
+  output H
+);
+  assign H = 1'b1;
+endmodule

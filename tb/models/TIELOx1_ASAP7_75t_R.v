@@ -1,0 +1,6 @@
+// tie cell for the project's own simulations; sign-off builds its own from the Liberty
+module TIELOx1_ASAP7_75t_R (
+  output L
+);
+  assign L = 1'b0;
+endmodule

@@ -1,0 +1,45 @@
+# testbench runs, in Verilator and in the simulator
+# the run list and the clock period come from design.json, as the sign-off bench check reads them
+
+TB_TOP := srs_stop_tb
+TB_FILES := tb/srs_stop_tb_pkg.sv tb/srs_stop_tb.sv
+TB_MODELS := $(wildcard tb/models/*.v)
+TB_BUILD := build/tb
+TB_RTL := $(shell cat rtl/files.f)
+TB_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace(' +', ',').lstrip('+') for r in json.load(open('design.json'))['bench']['plusargs']))")
+TB_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
+
+# a run passes when its last line, Verilator's own lines and figures aside, is BENCH PASS;
+# a failing run shows its BENCH FAIL line
+define TB_RUN_ALL
+	@mkdir -p $(2); status=0; \
+	for run in $(TB_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(2)/$$run.log; \
+	  $(1) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^ *$$' | tail -n 1); \
+	  verdict=$$last; \
+	  [ "$$last" = "BENCH PASS" ] || { status=1; verdict=$$(grep -m 1 '^BENCH FAIL' $$log || echo "$$last"); }; \
+	  echo "$$run: $$verdict"; \
+	  grep '^FIGURE ' $$log | sed 's/^/  /'; \
+	done; \
+	exit $$status
+endef
+
+$(TB_VERILATOR): $(TB_FILES) $(TB_MODELS) $(TB_RTL) rtl/files.f
+	@mkdir -p $(TB_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -j 4 --top-module $(TB_TOP) --Mdir $(TB_BUILD)/verilator -o V$(TB_TOP) \
+	  $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 \
+	  || { tail -n 30 $(TB_BUILD)/verilator/build.log; exit 1; }
+
+.PHONY: bench bench-sim
+
+bench: $(TB_VERILATOR)
+	$(call TB_RUN_ALL,$(TB_VERILATOR),$(TB_BUILD)/verilator)
+
+# the clock gate cell is modelled in tb/models, the simulator compiles once per run
+bench-sim:
+	@[ -n "$(SIM_BENCH)" ] || { echo "SIM_BENCH is not defined by tools/tools.mk"; exit 1; }
+	$(call TB_RUN_ALL,$(SIM_BENCH) $(TB_TOP) $(TB_MODELS) $(TB_RTL) $(TB_FILES),$(TB_BUILD)/sim)
