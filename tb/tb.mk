@@ -43,3 +43,19 @@ bench: $(TB_VERILATOR)
 bench-sim:
 	@[ -n "$(SIM_BENCH)" ] || { echo "SIM_BENCH is not defined by tools/tools.mk"; exit 1; }
 	$(call TB_RUN_ALL,$(SIM_BENCH) $(TB_TOP) $(TB_MODELS) $(TB_RTL) $(TB_FILES),$(TB_BUILD)/sim)
+
+# every run again from random register and memory contents (two draws), so that a filter row
+# left uncleared after reset shows as wrong decisions; assertions are off until reset has acted
+TB_RANDOM := $(TB_BUILD)/random/V$(TB_TOP)
+
+$(TB_RANDOM): $(TB_FILES) $(TB_MODELS) $(TB_RTL) rtl/files.f
+	@mkdir -p $(TB_BUILD)/random
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -j 4 --top-module $(TB_TOP) --Mdir $(TB_BUILD)/random -o V$(TB_TOP) \
+	  $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/random/build.log 2>&1 \
+	  || { tail -n 30 $(TB_BUILD)/random/build.log; exit 1; }
+
+.PHONY: bench-random
+bench-random: $(TB_RANDOM)
+	$(call TB_RUN_ALL,$(TB_RANDOM) +verilator+rand+reset+2 +verilator+seed+7 +verilator+noassert,$(TB_BUILD)/random/seed7)
+	$(call TB_RUN_ALL,$(TB_RANDOM) +verilator+rand+reset+2 +verilator+seed+8 +verilator+noassert,$(TB_BUILD)/random/seed8)
