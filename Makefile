@@ -1,0 +1,164 @@
+include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+
+SHELL := /bin/bash
+TOP := srs_stop
+BUILD := build/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f)
+
+# a stage is redone only when the content of its inputs changes, so each stamp is named by a hash over the
+# stage's own inputs and the stamp of the stage before it
+hash = $(firstword $(shell { printf '%s\n' $(2) $(1); cat $(1); } | sha256sum))
+
+SYNTH_HASH := $(call hash,rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl flow/libraries.tcl constraints/func.sdc,$(SYNTH_HASH))
+SCAN_HASH := $(call hash,flow/scan_swap.tcl flow/libraries.tcl,$(FLOORPLAN_HASH))
+PDN_HASH := $(call hash,flow/pdn.tcl flow/libraries.tcl,$(SCAN_HASH))
+PLACE_HASH := $(call hash,flow/place.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(PDN_HASH))
+EARLY_HASH := $(call hash,constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml design.json),$(PLACE_HASH))
+EQUIV_HASH := $(call hash,scripts/equiv_netlist.tcl,$(PLACE_HASH))
+CHECK_HASH := $(call hash,scripts/check_floorplan.tcl flow/place.tcl flow/floorplan.tcl,$(PLACE_HASH))
+
+SYNTH_DONE := $(BUILD)/synth/done.$(SYNTH_HASH)
+FLOORPLAN_DONE := $(BUILD)/floorplan/done.$(FLOORPLAN_HASH)
+SCAN_DONE := $(BUILD)/scan_swap/done.$(SCAN_HASH)
+PDN_DONE := $(BUILD)/pdn/done.$(PDN_HASH)
+PLACE_DONE := $(BUILD)/place/done.$(PLACE_HASH)
+EARLY_DONE := build/signoff_early/done.$(EARLY_HASH)
+EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
+CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
+
+.PHONY: all synth floorplan place early equiv check-floorplan check-floorplan-refuses image
+all: place
+
+synth: $(SYNTH_DONE)
+floorplan: $(FLOORPLAN_DONE)
+place: $(PLACE_DONE)
+early: $(EARLY_DONE)
+equiv: $(EQUIV_DONE)
+check-floorplan: $(CHECK_DONE)
+
+# synthesis reads a copy of the RTL, which the equivalence check takes as its reference too
+$(SYNTH_DONE):
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	cp --parents rtl/files.f $(RTL_FILES) $(BUILD)/synth/
+	$(SYNTH_RUN) tools/synth.tcl $(BUILD)/synth $(BUILD)/synth/rtl/files.f constraints/func.sdc > $(BUILD)/synth/log.txt 2>&1 \
+	  || { tail -n 20 $(BUILD)/synth/log.txt; exit 1; }
+	grep -E '^(cells|registers|area|worst)' $(BUILD)/synth/results.txt
+	touch $@
+
+$(FLOORPLAN_DONE): | $(SYNTH_DONE)
+	rm -rf $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan
+	OUT_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/$(TOP).v SDC=constraints/func.sdc \
+	  $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/log.txt 2>&1 || { tail -n 20 $(BUILD)/floorplan/log.txt; exit 1; }
+	cat $(BUILD)/floorplan/floorplan.txt
+	touch $@
+
+$(SCAN_DONE): | $(FLOORPLAN_DONE)
+	rm -rf $(BUILD)/scan_swap && mkdir -p $(BUILD)/scan_swap
+	OUT_DIR=$(BUILD)/scan_swap INPUT_DB=$(BUILD)/floorplan/$(TOP).odb SDC=constraints/func.sdc \
+	  $(PNR_RUN) flow/scan_swap.tcl > $(BUILD)/scan_swap/log.txt 2>&1 || { tail -n 20 $(BUILD)/scan_swap/log.txt; exit 1; }
+	grep 'scan swap' $(BUILD)/scan_swap/log.txt
+	touch $@
+
+$(PDN_DONE): | $(SCAN_DONE)
+	rm -rf $(BUILD)/pdn && mkdir -p $(BUILD)/pdn
+	OUT_DIR=$(BUILD)/pdn INPUT_DB=$(BUILD)/scan_swap/$(TOP).odb SDC=constraints/func.sdc \
+	  $(PNR_RUN) flow/pdn.tcl > $(BUILD)/pdn/log.txt 2>&1 || { tail -n 20 $(BUILD)/pdn/log.txt; exit 1; }
+	touch $@
+
+$(PLACE_DONE): | $(PDN_DONE)
+	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
+	OUT_DIR=$(BUILD)/place INPUT_DB=$(BUILD)/pdn/$(TOP).odb SDC=constraints/func.sdc \
+	  $(PNR_RUN) flow/place.tcl > $(BUILD)/place/log.txt 2>&1 || { tail -n 20 $(BUILD)/place/log.txt; exit 1; }
+	cat $(BUILD)/place/place.txt
+	touch $@
+
+$(EARLY_DONE): | $(PLACE_DONE)
+	rm -rf build/signoff_early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff_early
+	mkdir -p build/signoff_early && touch $@
+
+# the synthesized netlist, then the placed one with the scan enable held low and the scan outputs
+# taken off both sides
+$(EQUIV_DONE): | $(PLACE_DONE)
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/synth/in $(BUILD)/equiv/place/in
+	$(call EQUIV_REFERENCE,$(BUILD)/equiv/synth/in/ref.v) > $(BUILD)/equiv/synth/reference.log 2>&1
+	cp $(BUILD)/synth/$(TOP).v $(BUILD)/equiv/synth/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/synth/in/stages
+	$(call EQUIV_CHECK,$(BUILD)/equiv/synth)
+	$(call EQUIV_REFERENCE,$(BUILD)/equiv/place/in/ref.v,scan_out) > $(BUILD)/equiv/place/reference.log 2>&1
+	INPUT_DB=$(BUILD)/place/$(TOP).odb NETLIST=$(BUILD)/equiv/place/in/net.v \
+	  $(PNR_RUN) scripts/equiv_netlist.tcl > $(BUILD)/equiv/place/netlist.log 2>&1
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/place/in/stages
+	$(call EQUIV_CHECK,$(BUILD)/equiv/place,scan_en: 0)
+	touch $@
+
+$(CHECK_DONE): | $(PLACE_DONE)
+	rm -rf $(BUILD)/check_floorplan && mkdir -p $(BUILD)/check_floorplan
+	STAGE=floorplan DEF=$(BUILD)/floorplan/$(TOP).def \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan/floorplan.txt | grep -E '^(check|CHECK)'; \
+	  test $${PIPESTATUS[0]} -eq 0
+	STAGE=place DEF=$(BUILD)/place/$(TOP).def \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan/place.txt | grep -E '^(check|CHECK)'; \
+	  test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# drawn large enough that the cells show, then scaled down to a small palette image
+image: | $(PLACE_DONE)
+	mkdir -p doc/images
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(BUILD)/place/placed_large.png WIDTH=2800 SHOW_POWER=false QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
+	convert $(BUILD)/place/placed_large.png -resize 1000x -colors 64 PNG8:doc/images/placed.png
+
+# the check must refuse a placement with a cell moved into the keep-out
+check-floorplan-refuses: | $(PLACE_DONE)
+	mkdir -p build/tests
+	DEF=$(BUILD)/place/$(TOP).def BAD_DEF=build/tests/keepout_intruder.def \
+	  $(OPENROAD) -exit -no_splash tests/cases/keepout_intruder.tcl > build/tests/keepout_intruder.log 2>&1
+	! STAGE=place DEF=build/tests/keepout_intruder.def \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > build/tests/keepout_check.log 2>&1
+	grep -E '^check keepout_cells +FAIL' build/tests/keepout_check.log
+
+# every command that the flow and the checks call must be installed
+.PHONY: tool-check
+tool-check:
+	@for tool in $(TOOL_COMMANDS) $(OPENROAD) $(SIGNOFF) verilator python3; do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
+	done
+
+# the nets that revision B changes in metal stand in the synthesized netlist
+.PHONY: check-kept
+check-kept: | $(SYNTH_DONE)
+	python3 scripts/check_kept_nets.py $(BUILD)/synth/$(TOP).v
+
+# placed slack against the open items: a negative figure needs its row in signoff/pending
+.PHONY: check-slack
+check-slack: | $(PLACE_DONE)
+	python3 scripts/check_slack.py $(BUILD)/place/place.txt signoff/pending
+
+# the sign-off command's checks that need only the sources
+.PHONY: signoff-function
+signoff-function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_function
+
+# the sign-off command's placement, macro and grid checks on the placed design
+.PHONY: signoff-placed
+signoff-placed: | $(PLACE_DONE)
+	$(SIGNOFF) run signoff/$(TOP).toml --only placement,macros,grid -D placed_def=$(BUILD)/place/$(TOP).def \
+	  --out build/signoff_placed
+
+# what CI runs on a clean checkout
+.PHONY: ci
+ci:
+	$(MAKE) tool-check
+	$(MAKE) signoff-function
+	$(MAKE) place
+	$(MAKE) check-kept check-floorplan check-floorplan-refuses check-slack
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) signoff-placed
+	@echo "ci: 10 passed, 0 failed"

@@ -1,0 +1,8 @@
+# the placed netlist without the scan outputs, which the RTL ties low
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST)
