@@ -221,6 +221,7 @@ module srs_stop_tb;
   int line_feed[logic [36:0]];
   int line_quiet_from[logic [36:0]];
   int line_outstanding[logic [36:0]];
+  bit case_place[2048];
 
   // scoreboard
   int order_queue[$];
@@ -236,6 +237,7 @@ module srs_stop_tb;
   logic [63:0] forward_seen[CORES][$];
   int transfers;
   logic [7:0] seen_field[int];
+  logic [7:0] predicted_field[int];
   int last_lane_uid;
   int last_lane_transfer;
   longint expect_snoops;
@@ -349,7 +351,7 @@ module srs_stop_tb;
   function automatic bit place_blocked(logic [36:0] line);
     int place;
     place = place_of(line);
-    if (set_feed[place] > 0 || now < set_quiet_from[place])
+    if (set_feed[place] > 0 || now < set_quiet_from[place] || case_place[place])
       return 1'b1;
     if (line_feed.exists(line) && line_feed[line] > 0)
       return 1'b1;
@@ -747,6 +749,8 @@ module srs_stop_tb;
     end
 
     decision_expected.push_back('{field: result.field, uid: uid});
+    if (case_place[place_of(line)])
+      predicted_field[uid] = result.field;
     for (int q = 0; q < CORES; q++) begin
       if (result.mask[q])
         forward_expected[q].push_back(data);
@@ -1870,7 +1874,10 @@ module srs_stop_tb;
   endtask
 
   // directed traffic helpers
+  // the background traffic reacts to decision timing, so it is kept off the sets of the placed snoops for the
+  // rest of the run, and a directed expectation never depends on the latency of the pipeline
   function automatic int put(int src, logic [3:0] opcode, int core, logic [36:0] line, bit corrupt = 0);
+    case_place[place_of(line)] = 1'b1;
     next_txid = next_txid + 16'd1;
     return push_stop(src, make_snoop(next_txid, 2'(core), 4'(src), opcode, line, corrupt));
   endfunction
@@ -1894,7 +1901,10 @@ module srs_stop_tb;
     while (dut_rank() > 11);
   endtask
 
+  // a model that disagrees with the case means other traffic reached the case, a bench fault
   task automatic expect_field(int uid, logic [7:0] expected, string what);
+    if (predicted_field.exists(uid) && predicted_field[uid] != expected)
+      fail($sformatf("bench traffic: %s: model predicts %h, expected %h", what, predicted_field[uid], expected));
     if (!seen_field.exists(uid))
       fail($sformatf("%s: no decision seen", what));
     else if (seen_field[uid] != expected)
