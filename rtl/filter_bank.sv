@@ -104,6 +104,19 @@ module filter_bank #(
   (* keep *) wire request_updates = request_allocate || request_set_presence || request_set_owner
                                   || request_invalidate || request_clear_owner;
 
+  // victim buffer entries that hold the requested line. A request never follows one that
+  // changes the buffer in the next cycle, so the compare is made a cycle ahead.
+  wire [LINE_BITS-1:0]   request_key = request_line[36:BANK_BITS];
+  wire [3:0]             entry_free;
+  wire [4*LINE_BITS-1:0] entry_line;
+  reg  [3:0]             request_match;
+
+  always @* begin
+    for (int i = 0; i < 4; i = i + 1) begin
+      request_match[i] = !entry_free[i] && entry_line[LINE_BITS*i +: LINE_BITS] == request_key;
+    end
+  end
+
   // E3 request register
   reg lookup_e3;
   reg unmarked_e3;
@@ -134,6 +147,7 @@ module filter_bank #(
   reg                set_presence_e3;
   reg                set_owner_e3;
   reg                invalidate_e3;
+  reg [3:0]          victim_match;
 
   (* keep *) reg clear_owner_e3;
 
@@ -158,6 +172,7 @@ module filter_bank #(
     set_owner_e3    <= request_set_owner;
     invalidate_e3   <= request_invalidate;
     clear_owner_e3  <= request_clear_owner;
+    victim_match    <= request_match;
   end
 
   // set memory, read at E3 and written at E4
@@ -180,24 +195,47 @@ module filter_bank #(
     .rdata (row_read)
   );
 
-  // per-request masks, all from the E3 register
+  // request terms from the E3 register, ready before the row arrives
   wire [3:0] core_bit      = 4'b0001 << core_e3;
   wire [3:0] clear_mask    = unmarked_e3 ? core_bit : 4'd0;
   wire [3:0] set_mask      = set_presence_e3 ? core_bit : 4'd0;
   wire [3:0] exclude_mask  = local_stop_e3 ? core_bit : 4'd0;
+  wire       forward_all   = !parity_error_e3 && !read_class_e3;
+  wire       forward_owned = !parity_error_e3 && read_class_e3;
   wire       access_e3     = lookup_e3 || unmarked_e3;
+  wire       allocate_ok   = lookup_e3 && allocate_e3;
   wire       keep_old      = !init_active;
 
   (* keep *) wire owner_cleared = invalidate_e3 || clear_owner_e3;
 
-  // way compare and update
-  wire [7:0]          way_valid;
-  wire [7:0]          way_match;
-  wire [7:0]          way_owner;
-  wire [31:0]         way_presence;
-  wire [31:0]         way_updated;
+  // victim buffer contents for the request
+  wire [15:0] entry_presence;
+  wire [3:0]  entry_owner;
+
+  reg [3:0] buffered_presence;
+
+  always @* begin
+    buffered_presence = 4'd0;
+    for (int i = 0; i < 4; i = i + 1) begin
+      buffered_presence = buffered_presence | (victim_match[i] ? entry_presence[4*i +: 4] : 4'd0);
+    end
+  end
+
+  wire buffered_owner = |(victim_match & entry_owner);
+
+  // replacement pointer, one-hot
+  reg [7:0] replace_way;
+
+  // way compare and update; every way term below but the match comes from the row alone
+  wire [7:0]            way_valid;
+  wire [7:0]            way_match;
+  wire [7:0]            way_owner;
+  wire [7:0]            way_reach;
+  wire [7:0]            way_shared;
+  wire [31:0]           way_presence;
+  wire [31:0]           way_forward;
   wire [8*TAG_BITS-1:0] way_tag;
-  wire [7:0]          alloc_way;
+  wire [7:0]            alloc_way;
 
   genvar w;
   generate
@@ -216,21 +254,23 @@ module filter_bank #(
       wire [3:0] updated_presence = (kept_presence & ~clear_mask) | set_mask;
       wire       updated_owner    = (set_owner_e3 || (owner && !owner_cleared)) && |updated_presence;
 
-      assign way_valid[w]            = |presence;
-      assign way_match[w]            = access_e3 && way_valid[w] && tag == tag_e3;
-      assign way_owner[w]            = owner;
-      assign way_presence[4*w +: 4]  = presence;
-      assign way_updated[4*w +: 4]   = updated_presence;
+      assign way_valid[w]                  = |presence;
+      assign way_match[w]                  = access_e3 && way_valid[w] && tag == tag_e3;
+      assign way_owner[w]                  = owner;
+      assign way_forward[4*w +: 4]         = presence & ~exclude_mask;
+      assign way_reach[w]                  = |(presence & ~exclude_mask);
+      assign way_shared[w]                 = |(updated_presence & ~exclude_mask);
+      assign way_presence[4*w +: 4]        = presence;
       assign way_tag[TAG_BITS*w +: TAG_BITS] = tag;
 
-      // new row: the matched way updated, the allocated way filled, others kept
-      wire       written_tag   = way_match[w] || alloc_way[w];
+      // new row: the matched way updated, the allocated way filled, others kept. A matched
+      // way already holds the requested tag.
       wire       written_owner = way_match[w] ? updated_owner : alloc_way[w] ? set_owner_e3 : keep_old && owner;
       wire [3:0] written_presence;
 
       assign written_presence = way_match[w] ? updated_presence : alloc_way[w] ? set_mask : keep_old ? presence : 4'd0;
 
-      wire [TAG_BITS-1:0] written_tag_value = written_tag ? tag_e3 : keep_old ? tag : {TAG_BITS{1'b0}};
+      wire [TAG_BITS-1:0] written_tag_value = alloc_way[w] ? tag_e3 : keep_old ? tag : {TAG_BITS{1'b0}};
 
       if (TAG_BITS > 26) begin : wide_row
         assign row_write[32*w +: 32] = {written_tag_value[26], written_owner, written_presence, written_tag_value[25:0]};
@@ -239,8 +279,6 @@ module filter_bank #(
       end
     end
   endgenerate
-
-  wire set_hit = |way_match;
 
   // allocation: lowest invalid way, else the replacement pointer
   reg [7:0] first_free;
@@ -254,47 +292,52 @@ module filter_bank #(
     end
   end
 
-  reg [2:0] replace_pointer;
-
-  wire [7:0] replace_way = 8'b0000_0001 << replace_pointer;
-  wire       allocating  = lookup_e3 && allocate_e3 && !set_hit;
-  wire       evicting    = allocating && !free_seen;
+  wire set_hit    = |way_match;
+  wire allocating = allocate_ok && !set_hit;
+  wire evicting   = allocating && !free_seen;
 
   assign alloc_way = {8{allocating}} & (free_seen ? first_free : replace_way);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      replace_pointer <= 3'd0;
+      replace_way <= 8'd1;
     end else if (evicting) begin
-      replace_pointer <= replace_pointer + 3'd1;
+      replace_way <= {replace_way[6:0], replace_way[7]};
     end
   end
 
-  wire [TAG_BITS-1:0] victim_tag      = way_tag[TAG_BITS*replace_pointer +: TAG_BITS];
-  wire [3:0]          victim_presence = way_presence[4*replace_pointer +: 4];
-  wire                victim_owner    = way_owner[replace_pointer];
-
-  // victim buffer
-  wire [LINE_BITS-1:0] request_key = {tag_e3, set_e3};
-  wire [3:0]           entry_free;
-  wire [3:0]           entry_match;
-  wire [3:0]           entry_has_core;
-  wire [15:0]          entry_presence;
-  wire [3:0]           entry_owner;
-
-  reg [3:0] insert_here;
-  reg [3:0] release_here;
-  reg       insert_seen;
-  reg       release_seen;
+  reg [TAG_BITS-1:0] victim_tag;
+  reg [3:0]          victim_presence;
+  reg                victim_owner;
 
   always @* begin
-    insert_seen  = 1'b0;
+    victim_tag      = {TAG_BITS{1'b0}};
+    victim_presence = 4'd0;
+    victim_owner    = 1'b0;
+    for (int i = 0; i < 8; i = i + 1) begin
+      victim_tag      = victim_tag | (replace_way[i] ? way_tag[TAG_BITS*i +: TAG_BITS] : {TAG_BITS{1'b0}});
+      victim_presence = victim_presence | (replace_way[i] ? way_presence[4*i +: 4] : 4'd0);
+      victim_owner    = victim_owner || (replace_way[i] && way_owner[i]);
+    end
+  end
+
+  // victim buffer: an allocating lookup loads the line of the first free entry, which stays
+  // free unless the lookup evicts, so that the line's clock gate needs no term of the row
+  reg [3:0] insert_slot;
+  reg [3:0] release_here;
+  reg       free_taken;
+  reg       release_seen;
+
+  wire [3:0] entry_has_core;
+
+  always @* begin
+    free_taken   = 1'b0;
     release_seen = 1'b0;
     for (int i = 0; i < 4; i = i + 1) begin
-      insert_here[i]  = evicting && entry_free[i] && !insert_seen;
-      release_here[i] = marked_e3 && entry_match[i] && entry_has_core[i] && !release_seen;
-      insert_seen     = insert_seen || entry_free[i];
-      release_seen    = release_seen || (entry_match[i] && entry_has_core[i]);
+      insert_slot[i]  = entry_free[i] && !free_taken;
+      release_here[i] = marked_e3 && victim_match[i] && entry_has_core[i] && !release_seen;
+      free_taken      = free_taken || entry_free[i];
+      release_seen    = release_seen || (victim_match[i] && entry_has_core[i]);
     end
   end
 
@@ -309,7 +352,7 @@ module filter_bank #(
       always @(posedge clk) begin
         if (!rst_n) begin
           presence <= 4'd0;
-        end else if (insert_here[e]) begin
+        end else if (evicting && insert_slot[e]) begin
           presence <= victim_presence;
         end else if (release_here[e]) begin
           presence <= presence & ~core_bit;
@@ -318,7 +361,7 @@ module filter_bank #(
 
       srs_clock_gate line_gate (
         .clk         (clk),
-        .enable      (insert_here[e]),
+        .enable      (allocate_ok && insert_slot[e]),
         .test_enable (scan_en),
         .gated_clk   (line_clk)
       );
@@ -328,11 +371,11 @@ module filter_bank #(
         owner <= victim_owner;
       end
 
-      assign entry_free[e]            = presence == 4'd0;
-      assign entry_match[e]           = !entry_free[e] && line == request_key;
-      assign entry_has_core[e]        = |(presence & core_bit);
-      assign entry_presence[4*e +: 4] = entry_match[e] ? presence : 4'd0;
-      assign entry_owner[e]           = entry_match[e] && owner;
+      assign entry_free[e]                        = presence == 4'd0;
+      assign entry_line[LINE_BITS*e +: LINE_BITS] = line;
+      assign entry_has_core[e]                    = |(presence & core_bit);
+      assign entry_presence[4*e +: 4]             = presence;
+      assign entry_owner[e]                       = owner;
     end
   endgenerate
 
@@ -340,29 +383,19 @@ module filter_bank #(
 
   assign victim_room = {free_count >= 3'd2, free_count != 3'd0};
 
-  // lookup result, E4
-  reg [3:0] matched_presence;
-  reg [3:0] matched_updated;
-  reg [3:0] buffered_presence;
+  // lookup result, E4: the hit way one-hot selects its terms
+  reg [3:0] matched_forward;
 
   always @* begin
-    matched_presence  = 4'd0;
-    matched_updated   = 4'd0;
-    buffered_presence = 4'd0;
+    matched_forward = buffered_presence & ~exclude_mask;
     for (int i = 0; i < 8; i = i + 1) begin
-      matched_presence = matched_presence | (way_match[i] ? way_presence[4*i +: 4] : 4'd0);
-      matched_updated  = matched_updated | (way_match[i] ? way_updated[4*i +: 4] : 4'd0);
-    end
-    for (int i = 0; i < 4; i = i + 1) begin
-      buffered_presence = buffered_presence | entry_presence[4*i +: 4];
+      matched_forward = matched_forward | (way_match[i] ? way_forward[4*i +: 4] : 4'd0);
     end
   end
 
-  wire       hit_owner = |(way_match & way_owner) || |entry_owner;
-  wire [3:0] reachable = (matched_presence | buffered_presence) & ~exclude_mask;
-  wire       forwards  = !parity_error_e3 && (hit_owner || !read_class_e3);
-  wire [3:0] forward   = forwards ? reachable : 4'd0;
-  wire       shared    = !parity_error_e3 && read_class_e3 && |(matched_updated & ~exclude_mask);
+  wire hit_owner = |(way_match & way_owner) || buffered_owner;
+  wire reached   = |(way_match & way_reach) || |(buffered_presence & ~exclude_mask);
+  wire forwards  = forward_all || (forward_owned && hit_owner);
 
   wire result_clk;
 
@@ -374,9 +407,9 @@ module filter_bank #(
   );
 
   always @(posedge result_clk) begin
-    result_forward      <= forward;
-    result_owned        <= hit_owner && |forward;
-    result_shared       <= shared;
+    result_forward      <= forwards ? matched_forward : 4'd0;
+    result_owned        <= hit_owner && !parity_error_e3 && reached;
+    result_shared       <= forward_owned && |(way_match & way_shared);
     result_parity_error <= parity_error_e3;
     result_bi_mask      <= evicting ? victim_presence : 4'd0;
     result_bi_tag       <= victim_tag;
@@ -389,6 +422,7 @@ module filter_bank #(
       assert (!(take && write_e3));
       assert (!(take && init_active));
       assert (!(evicting && !(|entry_free)));
+      assert (!(take && (evicting || |release_here)));
     end
   end
 
