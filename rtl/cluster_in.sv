@@ -11,6 +11,7 @@ module cluster_in (
   input  wire [39:0] cluster_evict_data,
   output wire        inject_candidate,
   output wire [63:0] inject_data,
+  input  wire        inject_armed,
   input  wire        inject_fire,
   input  wire        inject_fired,
   output wire [63:0] injected_data,
@@ -29,6 +30,7 @@ module cluster_in (
   wire       inject_push = cluster_inject_valid && cluster_inject_ready;
 
   wire [1:0] inject_head = inject_read + {1'b0, inject_fired};
+  wire [1:0] inject_next = inject_head + 2'd1;
   wire [2:0] inject_held = inject_count - {2'd0, inject_fired};
   wire [2:0] inject_base = inject_held + {2'd0, inject_push};
   wire [4*64-1:0] inject_all;
@@ -80,24 +82,58 @@ module cluster_in (
     end
   endgenerate
 
-  // same-line check of every queued inject against every queued eviction, so that the
-  // head only selects a result and the candidate is ready early in the cycle
+  // head copy, so that the injected slot is built from flops only. An injection loads the
+  // entry behind the head, an arrival into an empty queue loads the arriving entry.
+  reg        head_valid;
+  reg [63:0] head_value;
+  wire       head_clk;
+
+  wire        head_behind = inject_held[2:1] != 2'd0;
+  wire [63:0] head_fired  = head_behind ? inject_all[64*inject_next +: 64] : cluster_inject_data;
+  wire [63:0] head_kept   = head_valid ? head_value : cluster_inject_data;
+  wire        head_load   = inject_armed || (inject_push && !head_valid);
+
+  srs_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_value <= inject_fire ? head_fired : head_kept;
+  end
+
+  // the reset clears both choices, so that the injection is the last select
+  wire head_valid_fired = rst_n && (head_behind || inject_push);
+  wire head_valid_kept  = rst_n && (head_valid || inject_push);
+
+  always @(posedge clk) begin
+    head_valid <= inject_fire ? head_valid_fired : head_valid_kept;
+  end
+
+  // same-line check of the head copy against every queued eviction
   integer i;
-  integer j;
-  reg [3:0] inject_blocked;
+  reg head_blocked;
 
   always @* begin
-    for (j = 0; j < 4; j = j + 1) begin
-      inject_blocked[j] = 1'b0;
-      for (i = 0; i < 4; i = i + 1) begin
-        inject_blocked[j] = inject_blocked[j] || (evict_used[i] && evict_all[40*i+37 +: 2] == inject_all[64*j+45 +: 2] && evict_all[40*i +: 37] == inject_all[64*j +: 37]);
-      end
+    head_blocked = 1'b0;
+    for (i = 0; i < 4; i = i + 1) begin
+      head_blocked = head_blocked || (evict_used[i] && evict_all[40*i+37 +: 2] == head_value[46:45] && evict_all[40*i +: 37] == head_value[36:0]);
     end
   end
 
-  assign inject_data      = inject_all[64*inject_head +: 64];
+  assign inject_data      = head_value;
   assign injected_data    = inject_all[64*inject_read +: 64];
-  assign inject_candidate = inject_held != 3'd0 && !inject_blocked[inject_head];
+  assign inject_candidate = head_valid && !head_blocked;
+
+  // ready after an entry leaves at this edge and after none leaves, the injection selects
+  wire inject_ready_fired = rst_n && init_done;
+  wire inject_ready_kept  = rst_n && init_done && inject_base != 3'd4;
+
+  always @(posedge clk) begin
+    cluster_inject_ready <= inject_fire ? inject_ready_fired : inject_ready_kept;
+  end
 
   // eviction head wait, counted from the edge it became the head
   reg  [3:0] evict_wait;
@@ -105,20 +141,18 @@ module cluster_in (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      inject_read          <= 2'd0;
-      inject_write         <= 2'd0;
-      inject_count         <= 3'd0;
-      evict_used           <= 4'd0;
-      cluster_inject_ready <= 1'b0;
-      cluster_evict_ready  <= 1'b0;
-      evict_wait           <= 4'd0;
+      inject_read         <= 2'd0;
+      inject_write        <= 2'd0;
+      inject_count        <= 3'd0;
+      evict_used          <= 4'd0;
+      cluster_evict_ready <= 1'b0;
+      evict_wait          <= 4'd0;
     end else begin
-      inject_read          <= inject_head;
-      inject_write         <= inject_push ? inject_write + 2'd1 : inject_write;
-      inject_count         <= inject_base;
-      evict_used           <= evict_next;
-      cluster_inject_ready <= inject_fire ? init_done : init_done && inject_base != 3'd4;
-      cluster_evict_ready  <= init_done && !evict_next[3];
+      inject_read         <= inject_head;
+      inject_write        <= inject_push ? inject_write + 2'd1 : inject_write;
+      inject_count        <= inject_base;
+      evict_used          <= evict_next;
+      cluster_evict_ready <= init_done && !evict_next[3];
       if (evict_new_head) begin
         evict_wait <= 4'd0;
       end else if (!evict_wait[3]) begin
@@ -134,6 +168,8 @@ module cluster_in (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(inject_fire && !inject_candidate));
+      assert (head_valid == (inject_held != 3'd0));
+      assert (!head_valid || head_value == inject_all[64*inject_head +: 64]);
       assert (!(evict_issue && !evict_used[0]));
     end
   end

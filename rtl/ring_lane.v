@@ -33,10 +33,29 @@ module ring_lane #(
 
   wire last = slot_in[68:65] == last_source;
 
-  assign receive_valid  = slot_in[71];
-  assign receive_source = slot_in[68:65];
-  assign receive_data   = slot_in[63:0];
-  assign slot_free      = !slot_in[71] || last;
+  assign slot_free = !slot_in[71] || last;
+
+  // receive register, the reorder buffers are written from it one edge later
+  reg        received_valid;
+  reg [3:0]  received_source;
+  reg [63:0] received_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      received_valid <= 1'b0;
+    end else begin
+      received_valid <= slot_in[71];
+    end
+  end
+
+  always @(posedge clk) begin
+    received_source <= slot_in[68:65];
+    received_data   <= slot_in[63:0];
+  end
+
+  assign receive_valid  = received_valid;
+  assign receive_source = received_source;
+  assign receive_data   = received_data;
 
   // header bits restart from the own value at a window close
   wire hold_next    = (slot_in[70] && !window_close) || own_hold;
@@ -50,15 +69,16 @@ module ring_lane #(
   wire [31:0] notify_kept   = notify_merged | own_notify;
   wire [31:0] notify_added  = notify_merged | own_notify_more;
 
-  // hop registers, the insert decision is their last select
+  // the reset clears both choices, so that the insert decision is the last select
+  wire [71:0] insert_slot_live  = insert_slot & {72{rst_n}};
+  wire [71:0] forward_slot_live = forward_slot & {72{rst_n}};
+  wire [31:0] notify_added_live = notify_added & {32{rst_n}};
+  wire [31:0] notify_kept_live  = notify_kept & {32{rst_n}};
+
+  // hop registers
   always @(posedge clk) begin
-    if (!rst_n) begin
-      slot   <= 72'd0;
-      notify <= 32'd0;
-    end else begin
-      slot   <= insert ? insert_slot : forward_slot;
-      notify <= insert ? notify_added : notify_kept;
-    end
+    slot   <= insert ? insert_slot_live : forward_slot_live;
+    notify <= insert ? notify_added_live : notify_kept_live;
   end
 
   assign slot_out   = slot;

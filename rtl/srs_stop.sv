@@ -111,8 +111,8 @@ module srs_stop #(
   wire [63:0] ccw_receive_data;
   wire        ccw_slot_free;
 
-  // the injection decision drives only the hop registers and the inject ready flag.
-  // Every other user takes the registered copy one edge later.
+  // the injection decision drives only the hop registers, the inject head copy and the
+  // inject ready flag. Every other user takes the registered copy one edge later.
   wire inject_armed = inject_candidate && inject_permit;
   wire inject_fire  = inject_armed && cw_slot_free && ccw_slot_free;
   reg  inject_fired;
@@ -193,10 +193,9 @@ module srs_stop #(
       wire       from_ccw = distance > 4'd8;
       wire       from_own = distance == 4'd0;
 
-      wire write_own   = inject_fired && from_own;
       wire write_valid = (cw_receive_valid && cw_receive_source == s[3:0] && from_cw)
                       || (ccw_receive_valid && ccw_receive_source == s[3:0] && from_ccw)
-                      || write_own;
+                      || (inject_fired && from_own);
 
       wire [63:0] write_data = from_cw ? cw_receive_data : from_ccw ? ccw_receive_data : injected_data;
 
@@ -208,7 +207,6 @@ module srs_stop #(
         .scan_en       (scan_en),
         .stop_id       (stop_id_core),
         .write_valid   (write_valid),
-        .write_pending (write_own),
         .write_data    (write_data),
         .pop_count     (pop_count_all[2*s +: 2]),
         .head_count    (head_count_all[2*s +: 2]),
@@ -285,6 +283,7 @@ module srs_stop #(
     .cluster_evict_data   (cluster_evict_data),
     .inject_candidate     (inject_candidate),
     .inject_data          (inject_data),
+    .inject_armed         (inject_armed),
     .inject_fire          (inject_fire),
     .inject_fired         (inject_fired),
     .injected_data        (injected_data),

@@ -74,6 +74,7 @@ module window_order (
 
   reg [15:0] order_used;
 
+  // the close register is empty in cycle 7, so the used bits count every earlier close
   wire hold_condition = |hold_request || order_used[12];
 
   // own vectors, count at the field of this stop
@@ -129,24 +130,52 @@ module window_order (
     end
   end
 
+  // close register. The vector is rotated and appended in the cycle after the close,
+  // which keeps the ring inputs off the queue.
+  reg        close_taken;
+  reg [31:0] close_vector;
+  wire       close_clk;
+
+  srs_clock_gate close_gate (
+    .clk         (clk),
+    .enable      (window_close),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always @(posedge close_clk) begin
+    close_vector <= merged;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      close_taken <= 1'b0;
+    end else begin
+      close_taken <= window_close;
+    end
+  end
+
+  // in the cycle after the close the counters already name the next window
+  wire [3:0]  close_start  = window_number - 4'd1;
+  wire [15:0] close_select = {start_select[0], start_select[15:1]};
+
   // rotation by the start stop, one-hot select
-  wire [63:0] merged_twice = {merged, merged};
+  wire [63:0] close_twice = {close_vector, close_vector};
   reg  [31:0] rotated;
 
   always @* begin
     rotated = 32'd0;
     for (i = 0; i < 16; i = i + 1) begin
-      rotated = rotated | (merged_twice[2*i +: 32] & {32{start_select[i]}});
+      rotated = rotated | (close_twice[2*i +: 32] & {32{close_select[i]}});
     end
   end
 
-  wire [35:0] order_new   = {window_number, rotated};
-  wire        order_write = window_close && (|cw_notify_in || |ccw_notify_in || |own_vector);
+  wire [35:0] order_new   = {close_start, rotated};
+  wire        order_write = close_taken && |close_vector;
 
   // order queue, a ring of entries with registered copies of the head and the next entry.
-  // Every close loads the entry at the write point, so that the ring inputs reach only
-  // data and the used bits. An entry loaded with an empty vector stays unused (on a full
-  // queue it is the head, which is read from its copy).
+  // Every append loads the entry at the write point. An entry loaded with an empty vector
+  // stays unused (on a full queue it is the head, which is read from its copy).
   reg [15:0] write_point;
   reg [15:0] refill_point;
   reg        order_wrote;
@@ -164,7 +193,7 @@ module window_order (
     end else begin
       order_used  <= order_shifted | write_here;
       order_wrote <= order_write;
-      // the write point moves at the edge after the close, long before the next close
+      // the write point moves at the edge after the append, long before the next one
       if (order_wrote) begin
         write_point <= {write_point[14:0], write_point[15]};
       end
@@ -184,7 +213,7 @@ module window_order (
 
       srs_clock_gate gate (
         .clk         (clk),
-        .enable      (window_close && write_point[g]),
+        .enable      (close_taken && write_point[g]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -215,14 +244,14 @@ module window_order (
 
   srs_clock_gate head_gate (
     .clk         (clk),
-    .enable      (order_pop || (window_close && !order_used[0])),
+    .enable      (order_pop || (close_taken && !order_used[0])),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   srs_clock_gate next_gate (
     .clk         (clk),
-    .enable      (order_pop || (window_close && !order_used[1])),
+    .enable      (order_pop || (close_taken && !order_used[1])),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
