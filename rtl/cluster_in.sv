@@ -11,7 +11,6 @@ module cluster_in (
   input  wire [39:0] cluster_evict_data,
   output wire        inject_candidate,
   output wire [63:0] inject_data,
-  input  wire        inject_armed,
   input  wire        inject_fire,
   input  wire        inject_fired,
   output wire [63:0] injected_data,
@@ -30,7 +29,6 @@ module cluster_in (
   wire       inject_push = cluster_inject_valid && cluster_inject_ready;
 
   wire [1:0] inject_head = inject_read + {1'b0, inject_fired};
-  wire [1:0] inject_next = inject_head + 2'd1;
   wire [2:0] inject_held = inject_count - {2'd0, inject_fired};
   wire [2:0] inject_base = inject_held + {2'd0, inject_push};
   wire [4*64-1:0] inject_all;
@@ -82,58 +80,46 @@ module cluster_in (
     end
   endgenerate
 
-  // head copy, so that the injected slot is built from flops only. An injection loads the
-  // entry behind the head, an arrival into an empty queue loads the arriving entry.
-  reg        head_valid;
-  reg [63:0] head_value;
-  wire       head_clk;
-
-  wire        head_behind = inject_held[2:1] != 2'd0;
-  wire [63:0] head_fired  = head_behind ? inject_all[64*inject_next +: 64] : cluster_inject_data;
-  wire [63:0] head_kept   = head_valid ? head_value : cluster_inject_data;
-  wire        head_load   = inject_armed || (inject_push && !head_valid);
-
-  srs_clock_gate head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always @(posedge head_clk) begin
-    head_value <= inject_fire ? head_fired : head_kept;
-  end
-
-  // the reset clears both choices, so that the injection is the last select
-  wire head_valid_fired = rst_n && (head_behind || inject_push);
-  wire head_valid_kept  = rst_n && (head_valid || inject_push);
-
-  always @(posedge clk) begin
-    head_valid <= inject_fire ? head_valid_fired : head_valid_kept;
-  end
-
-  // same-line check of the head copy against every queued eviction
+  // same-line check of every queued inject against every queued eviction, so that the
+  // head only selects a result and the candidate is ready early in the cycle
   integer i;
-  reg head_blocked;
+  integer j;
+  reg [3:0] inject_blocked;
 
   always @* begin
-    head_blocked = 1'b0;
-    for (i = 0; i < 4; i = i + 1) begin
-      head_blocked = head_blocked || (evict_used[i] && evict_all[40*i+37 +: 2] == head_value[46:45] && evict_all[40*i +: 37] == head_value[36:0]);
+    for (j = 0; j < 4; j = j + 1) begin
+      inject_blocked[j] = 1'b0;
+      for (i = 0; i < 4; i = i + 1) begin
+        inject_blocked[j] = inject_blocked[j] || (evict_used[i] && evict_all[40*i+37 +: 2] == inject_all[64*j+45 +: 2] && evict_all[40*i +: 37] == inject_all[64*j +: 37]);
+      end
     end
   end
 
-  assign inject_data      = head_value;
-  assign injected_data    = inject_all[64*inject_read +: 64];
-  assign inject_candidate = head_valid && !head_blocked;
+  // registered copies of the next cycle's head, without and with an injection at this
+  // edge, so that the hop registers select between flops and the injection decision
+  // comes last. A push into the slot that becomes the head bypasses the queue.
+  wire [1:0]  head_after    = inject_head + 2'd1;
+  wire        push_to_head  = inject_push && inject_write == inject_head;
+  wire        push_to_after = inject_push && inject_write == head_after;
+  reg  [63:0] head_stay;
+  reg  [63:0] head_move;
+  wire        copy_clk;
 
-  // ready after an entry leaves at this edge and after none leaves, the injection selects
-  wire inject_ready_fired = rst_n && init_done;
-  wire inject_ready_kept  = rst_n && init_done && inject_base != 3'd4;
+  srs_clock_gate copy_gate (
+    .clk         (clk),
+    .enable      (inject_base != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
 
-  always @(posedge clk) begin
-    cluster_inject_ready <= inject_fire ? inject_ready_fired : inject_ready_kept;
+  always @(posedge copy_clk) begin
+    head_stay <= push_to_head ? cluster_inject_data : inject_all[64*inject_head +: 64];
+    head_move <= push_to_after ? cluster_inject_data : inject_all[64*head_after +: 64];
   end
+
+  assign inject_data      = inject_fired ? head_move : head_stay;
+  assign injected_data    = inject_all[64*inject_read +: 64];
+  assign inject_candidate = inject_held != 3'd0 && !inject_blocked[inject_head];
 
   // eviction head wait, counted from the edge it became the head
   reg  [3:0] evict_wait;
@@ -141,18 +127,20 @@ module cluster_in (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      inject_read         <= 2'd0;
-      inject_write        <= 2'd0;
-      inject_count        <= 3'd0;
-      evict_used          <= 4'd0;
-      cluster_evict_ready <= 1'b0;
-      evict_wait          <= 4'd0;
+      inject_read          <= 2'd0;
+      inject_write         <= 2'd0;
+      inject_count         <= 3'd0;
+      evict_used           <= 4'd0;
+      cluster_inject_ready <= 1'b0;
+      cluster_evict_ready  <= 1'b0;
+      evict_wait           <= 4'd0;
     end else begin
-      inject_read         <= inject_head;
-      inject_write        <= inject_push ? inject_write + 2'd1 : inject_write;
-      inject_count        <= inject_base;
-      evict_used          <= evict_next;
-      cluster_evict_ready <= init_done && !evict_next[3];
+      inject_read          <= inject_head;
+      inject_write         <= inject_push ? inject_write + 2'd1 : inject_write;
+      inject_count         <= inject_base;
+      evict_used           <= evict_next;
+      cluster_inject_ready <= inject_fire ? init_done : init_done && inject_base != 3'd4;
+      cluster_evict_ready  <= init_done && !evict_next[3];
       if (evict_new_head) begin
         evict_wait <= 4'd0;
       end else if (!evict_wait[3]) begin
@@ -168,8 +156,6 @@ module cluster_in (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(inject_fire && !inject_candidate));
-      assert (head_valid == (inject_held != 3'd0));
-      assert (!head_valid || head_value == inject_all[64*inject_head +: 64]);
       assert (!(evict_issue && !evict_used[0]));
     end
   end

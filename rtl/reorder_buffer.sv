@@ -47,48 +47,17 @@ module reorder_buffer #(
 
   wire [63:0] read_data;
 
-  // next state for no pop, one pop and two pops. The pop count arrives late, so it only
-  // selects among the three at the end.
-  wire        macro_empty = macro_count == 7'd0;
-  wire [5:0]  remaining_by_pop;
-  wire [2:0]  read_issue_by_pop;
-  wire [2:0]  macro_write_by_pop;
-  wire [5:0]  count_by_pop;
-  wire [20:0] macro_count_by_pop;
-  wire [17:0] write_pointer_by_pop;
-  wire [17:0] read_pointer_by_pop;
-
-  genvar p;
-  generate
-    for (p = 0; p < 3; p = p + 1) begin : pops
-      localparam [1:0] POPS = p;
-
-      // kept entries, then the landing read, then a write-through
-      wire [1:0] remaining     = count - POPS;
-      wire [1:0] after_landing = remaining + {1'b0, read_pending};
-      wire       head_room     = after_landing != 2'd3;
-      wire       read_issue    = !macro_empty && head_room;
-      wire       through_open  = macro_empty && head_room;
-      wire       macro_write   = write_valid && !through_open;
-
-      assign remaining_by_pop[2*p +: 2]     = remaining;
-      assign read_issue_by_pop[p]           = read_issue;
-      assign macro_write_by_pop[p]          = macro_write;
-      assign count_by_pop[2*p +: 2]         = (write_valid && through_open) ? after_landing + 2'd1 : after_landing;
-      assign macro_count_by_pop[7*p +: 7]   = macro_count - {6'd0, read_issue} + {6'd0, macro_write};
-      assign write_pointer_by_pop[6*p +: 6] = write_pointer + {5'd0, macro_write};
-      assign read_pointer_by_pop[6*p +: 6]  = read_pointer + {5'd0, read_issue};
-    end
-  endgenerate
-
-  wire pop_one = pop_count[0];
-  wire pop_two = pop_count[1];
-
-  wire read_issue  = pop_two ? read_issue_by_pop[2] : pop_one ? read_issue_by_pop[1] : read_issue_by_pop[0];
-  wire macro_write = pop_two ? macro_write_by_pop[2] : pop_one ? macro_write_by_pop[1] : macro_write_by_pop[0];
+  // next head fill: kept entries, then the landing read, then a write-through
+  wire [1:0] remaining     = count - pop_count;
+  wire [1:0] after_landing = remaining + {1'b0, read_pending};
+  wire       head_room     = after_landing != 2'd3;
+  wire       macro_empty   = macro_count == 7'd0;
+  wire       read_issue    = !macro_empty && head_room;
+  wire       through_open  = macro_empty && head_room;
+  wire       macro_write   = write_valid && !through_open;
 
   // entries held after this edge, not counting the arriving snoop
-  wire [6:0] occupancy = macro_count + {5'd0, count} - {5'd0, pop_count} + {6'd0, read_pending};
+  wire [6:0] occupancy = {5'd0, after_landing} + macro_count;
 
   // entries held in this cycle. Every write was decided at the edge before (a snoop in
   // a receive register or the own injection), so it counts as held already.
@@ -104,11 +73,11 @@ module reorder_buffer #(
       write_pointer <= 6'd0;
       read_pointer  <= 6'd0;
     end else begin
-      count         <= pop_two ? count_by_pop[5:4] : pop_one ? count_by_pop[3:2] : count_by_pop[1:0];
+      count         <= (write_valid && through_open) ? after_landing + 2'd1 : after_landing;
       read_pending  <= read_issue;
-      macro_count   <= pop_two ? macro_count_by_pop[20:14] : pop_one ? macro_count_by_pop[13:7] : macro_count_by_pop[6:0];
-      write_pointer <= pop_two ? write_pointer_by_pop[17:12] : pop_one ? write_pointer_by_pop[11:6] : write_pointer_by_pop[5:0];
-      read_pointer  <= pop_two ? read_pointer_by_pop[17:12] : pop_one ? read_pointer_by_pop[11:6] : read_pointer_by_pop[5:0];
+      macro_count   <= macro_count - {6'd0, read_issue} + {6'd0, macro_write};
+      write_pointer <= write_pointer + {5'd0, macro_write};
+      read_pointer  <= read_pointer + {5'd0, read_issue};
     end
   end
 
@@ -125,37 +94,39 @@ module reorder_buffer #(
   wire [ENTRY_BITS-1:0] read_entry  = head_entry(read_data, stop_id);
   wire [ENTRY_BITS-1:0] write_entry = head_entry(write_data, stop_id);
 
-  // head entries, slot 0 is the oldest. A slot is clocked whenever it holds an entry (a
-  // pop may come) or a read or write may fill it, so that the late pop count stays out of
-  // the clock gate.
+  // head entries, slot 0 is the oldest
   wire [ENTRY_BITS*3-1:0] slot_all;
 
   genvar g;
   generate
     for (g = 0; g < 3; g = g + 1) begin : slot
+      localparam NEXT = (g < 2) ? g + 1 : 2;
+
       reg  [ENTRY_BITS-1:0] value;
       wire                  gated_clk;
-      wire [ENTRY_BITS*3-1:0] next_by_pop;
-
-      for (p = 0; p < 3; p = p + 1) begin : choice
-        localparam SOURCE = g + p;
-        localparam FROM   = (SOURCE < 3) ? SOURCE : 2;
-
-        wire keep = SOURCE < count;
-        wire land = read_pending && remaining_by_pop[2*p +: 2] == g;
-
-        assign next_by_pop[ENTRY_BITS*p +: ENTRY_BITS] = keep ? slot_all[ENTRY_BITS*FROM +: ENTRY_BITS] : land ? read_entry : write_entry;
-      end
+      wire [2:0]            source = g + pop_count;
+      wire                  keep   = source < {1'b0, count};
+      wire [ENTRY_BITS-1:0] moved  = pop_count == 2'd0 ? value
+                                   : pop_count == 2'd1 ? slot_all[ENTRY_BITS*NEXT +: ENTRY_BITS]
+                                   : slot_all[ENTRY_BITS*2 +: ENTRY_BITS];
+      wire                  land   = read_pending && remaining == g;
+      wire                  empty  = count <= g;
 
       srs_clock_gate gate (
         .clk         (clk),
-        .enable      (count > g || read_pending || write_valid),
+        .enable      (pop_count != 2'd0 || (empty && (read_pending || write_valid))),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always @(posedge gated_clk) begin
-        value <= pop_two ? next_by_pop[ENTRY_BITS*2 +: ENTRY_BITS] : pop_one ? next_by_pop[ENTRY_BITS +: ENTRY_BITS] : next_by_pop[0 +: ENTRY_BITS];
+        if (keep) begin
+          value <= moved;
+        end else if (land) begin
+          value <= read_entry;
+        end else begin
+          value <= write_entry;
+        end
       end
 
       assign slot_all[ENTRY_BITS*g +: ENTRY_BITS] = value;
@@ -175,7 +146,6 @@ module reorder_buffer #(
   always @(posedge clk) begin
     if (rst_n) begin
       assert (pop_count <= count);
-      assert (pop_count != 2'd3);
       assert (!(write_valid && occupancy == 7'd67));
       assert (!(macro_write && macro_count == 7'd64 && !read_issue));
     end

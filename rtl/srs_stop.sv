@@ -111,8 +111,8 @@ module srs_stop #(
   wire [63:0] ccw_receive_data;
   wire        ccw_slot_free;
 
-  // the injection decision drives only the hop registers, the inject head copy and the
-  // inject ready flag. Every other user takes the registered copy one edge later.
+  // the injection decision drives only the hop registers and the inject ready flag.
+  // Every other user takes the registered copy one edge later.
   wire inject_armed = inject_candidate && inject_permit;
   wire inject_fire  = inject_armed && cw_slot_free && ccw_slot_free;
   reg  inject_fired;
@@ -283,7 +283,6 @@ module srs_stop #(
     .cluster_evict_data   (cluster_evict_data),
     .inject_candidate     (inject_candidate),
     .inject_data          (inject_data),
-    .inject_armed         (inject_armed),
     .inject_fire          (inject_fire),
     .inject_fired         (inject_fired),
     .injected_data        (injected_data),
