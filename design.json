@@ -63,7 +63,8 @@
       "+test=stall +seed=7",
       "+test=bursts +seed=8",
       "+test=forward_heavy +seed=9",
-      "+test=parity +seed=10"
+      "+test=parity +seed=10",
+      "+test=victims +seed=11 +limit=150000"
     ]
   },
   "spec": "doc/plan.rst",

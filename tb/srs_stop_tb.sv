@@ -215,6 +215,10 @@ module srs_stop_tb;
   ack_t ack_wait[$];
   int ack_min;
   int ack_max;
+  bit ack_blocked[CORES];
+  int source_count = STOPS;
+  int bank_count = BANKS;
+  int victim_count = VICTIMS;
   int set_feed[2048];
   int set_quiet_from[2048];
   int set_outstanding[2048];
@@ -647,7 +651,8 @@ module srs_stop_tb;
 
   function automatic void schedule_acks();
     for (int i = 0; i < ack_wait.size(); i++)
-      if (now >= ack_wait[i].due && (!line_outstanding.exists(ack_wait[i].line) || now - ack_wait[i].since > 2000)) begin
+      if (!ack_blocked[ack_wait[i].core] && now >= ack_wait[i].due
+          && (!line_outstanding.exists(ack_wait[i].line) || now - ack_wait[i].since > 2000)) begin
         push_eviction(ack_wait[i].line, ack_wait[i].core, 1'b1);
         line_feed[ack_wait[i].line]--;
         ack_wait.delete(i);
@@ -1621,6 +1626,7 @@ module srs_stop_tb;
     ack_min = 2;
     ack_max = 12;
     for (int q = 0; q < CORES; q++) begin
+      ack_blocked[q] = 0;
       core_ready_percent[q] = 100;
       core_ready_low_from[q] = 0;
       core_ready_low_until[q] = 0;
@@ -2129,7 +2135,397 @@ module srs_stop_tb;
     settle();
     for (int set = 0; set < 5; set++)
       expect_field(uid[set], 8'h80, "allocation with a victim");
+    case_owner(2, 161);
+    case_patterns();
+    case_deep_buffer(5);
+    case_deep_buffer(11);
     check_counters();
+  endtask
+
+  // victim buffers of every bank, reorder buffers of every source
+
+  task automatic test_victims();
+    start_up();
+    source_count = STOPS;
+    for (int b = 0; b < bank_count; b++)
+      case_owner(b, 162);
+    for (int b = 0; b < bank_count; b++)
+      case_victims(b);
+    case_patterns();
+    for (int j = 1; j < source_count; j++)
+      case_deep_buffer(j);
+    check_counters();
+  endtask
+
+  // local snoops collected for the stop under test, three per window
+  logic [63:0] batch[$];
+  int victim_serial[CORES];
+  logic [36:0] probe_lines[$];
+
+  function automatic void add_local(logic [3:0] opcode, int core, logic [36:0] line);
+    case_place[place_of(line)] = 1'b1;
+    next_txid = next_txid + 16'd1;
+    batch.push_back(make_snoop(next_txid, 2'(core), S[3:0], opcode, line, 1'b0));
+  endfunction
+
+  task automatic send_locals();
+    while (batch.size() > 0) begin
+      next_slot();
+      for (int i = 0; i < 3 && batch.size() > 0; i++)
+        void'(push_stop(S, batch.pop_front()));
+    end
+  endtask
+
+  // a remote snoop with random requester fields, so that forwarded data differs in every field
+  function automatic int put_remote(int src, logic [3:0] opcode, logic [36:0] line);
+    logic [63:0] data;
+    case_place[place_of(line)] = 1'b1;
+    data = random.next();
+    data = make_snoop(data[15:0], data[17:16], 4'(src), opcode, line, 1'b0);
+    return push_stop(src, data);
+  endfunction
+
+  function automatic bit quiet_but_acks();
+    if (order_queue.size() > 0 || decision_expected.size() > 0 || inject_feed.size() > 0 || dut_queue.size() > 0 || evict_feed.size() > 0)
+      return 1'b0;
+    for (int q = 0; q < CORES; q++)
+      if (forward_expected[q].size() > 0)
+        return 1'b0;
+    for (int j = 0; j < STOPS; j++)
+      if (stop_queue[j].size() > 0 || injected[j].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // settle with acknowledgments held back by ack_blocked
+  task automatic quiet(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!quiet_but_acks() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!quiet_but_acks())
+      fail($sformatf("traffic did not settle: %0d in order, %0d decisions, %0d/%0d/%0d/%0d forwards", order_queue.size(),
+                     decision_expected.size(), forward_expected[0].size(), forward_expected[1].size(),
+                     forward_expected[2].size(), forward_expected[3].size()));
+    cycles(80);
+  endtask
+
+  // let the acknowledgments of some cores go, then hold them again
+  task automatic release_acks(logic [3:0] cores);
+    for (int q = 0; q < CORES; q++)
+      if (cores[q])
+        ack_blocked[q] = 0;
+    cycles(40);
+    while (evict_feed.size() > 0)
+      @(posedge core_clk);
+    cycles(100);
+    for (int q = 0; q < CORES; q++)
+      ack_blocked[q] = 1;
+  endtask
+
+  // every victim line seen so far, probed by remote snoops that change nothing in this filter
+  task automatic probe_victims();
+    bit known;
+    for (int v = 0; v < victim_count; v++)
+      for (int b = 0; b < bank_count; b++)
+        if (model.victim_presence[b][v] != 0) begin
+          known = 0;
+          foreach (probe_lines[i])
+            if (probe_lines[i] == model.victim_line[b][v])
+              known = 1;
+          if (!known)
+            probe_lines.push_back(model.victim_line[b][v]);
+        end
+    for (int i = 0; i < probe_lines.size(); i++)
+      if (model.way_of(probe_lines[i]) < 0) begin
+        void'(put_remote(other_stop(1 + i % 15), i % 3 == 2 ? WRITE_UNIQUE : READ_UNIQUE, probe_lines[i]));
+        if (model.victim_of(probe_lines[i]) >= 0)
+          void'(put_remote(other_stop(15 - i % 15), READ_ONCE, probe_lines[i]));
+      end
+    quiet();
+  endtask
+
+  function automatic logic [36:0] victim_held(int b, int core);
+    for (int v = 0; v < victim_count; v++)
+      if (model.victim_presence[b][v] == 4'(1 << core))
+        return model.victim_line[b][v];
+    fail($sformatf("bench traffic: no victim of core %0d in bank %0d", core, b));
+    return '0;
+  endfunction
+
+  // one allocation into a full set of bank 0 whose lines core holds alone, so the victim is the core's
+  task automatic victim_alloc(int b, int core, int count);
+    int s;
+    s = 171 + core;
+    for (int i = 0; i < count; i++) begin
+      add_local(READ_SHARED, core, line_in(b, s, 'hE00 + 16 * core + victim_serial[core]));
+      victim_serial[core]++;
+    end
+  endtask
+
+
+  // owner bit kept, moved and cleared by the updates of one way
+  task automatic case_owner(int bank, int set);
+    int uid[12];
+    logic [36:0] line;
+    logic [36:0] other;
+    line = line_in(bank, set, 'hD01);
+    other = line_in(bank, set, 'hD02);
+    next_slot();
+    uid[0] = put(S, READ_UNIQUE, 0, line);
+    uid[1] = put(S, READ_SHARED, 1, line);
+    settle();
+    next_slot();
+    uid[2] = put(ranked(dut_rank() + 1), READ_SHARED, 3, line);
+    settle();
+    next_slot();
+    uid[3] = put(S, READ_UNIQUE, 2, line);
+    settle();
+    next_slot();
+    uid[4] = put(ranked(dut_rank() + 1), READ_ONCE, 0, line);
+    uid[5] = put(ranked(dut_rank() + 2), READ_SHARED, 1, line);
+    settle();
+    next_slot();
+    uid[6] = put(S, READ_SHARED, 3, line);
+    settle();
+    push_eviction(line, 2, 1'b0);
+    settle();
+    next_slot();
+    uid[7] = put(ranked(dut_rank() + 3), READ_SHARED, 0, line);
+    settle();
+    next_slot();
+    uid[8] = put(ranked(dut_rank() + 1), WRITE_UNIQUE, 1, line);
+    settle();
+    next_slot();
+    uid[9] = put(S, READ_SHARED, 1, other);
+    uid[10] = put(ranked(dut_rank() + 1), READ_SHARED, 2, other);
+    settle();
+    expect_field(uid[0], 8'h80, "local read unique allocates the owner");
+    expect_field(uid[1], 8'h87, "local read of an owned line keeps the owner");
+    expect_field(uid[2], 8'h8F, "remote read of a line owned and shared");
+    expect_field(uid[3], 8'h8E, "local read unique on a line owned by another core");
+    expect_field(uid[4], 8'h93, "remote read once finds the new owner");
+    expect_field(uid[5], 8'h93, "remote read finds the new owner");
+    expect_field(uid[6], 8'h93, "local read of the new owner's line");
+    expect_field(uid[7], 8'hA3, "owner kept after the owner's eviction");
+    expect_field(uid[8], 8'hA2, "remote write unique on the owned line");
+    expect_field(uid[9], 8'h80, "allocation into the invalidated way");
+    expect_field(uid[10], 8'h81, "no owner left in the reused way");
+  endtask
+
+  // order entries with every distance between the stops that have snoops
+  logic [36:0] pool_lines[$];
+
+  function automatic void put_pattern(int rank, int count);
+    logic [36:0] line;
+    int src;
+    src = ranked(rank);
+    for (int i = 0; i < count; i++) begin
+      line = pool_lines[random.below(pool_lines.size())];
+      if (src == S)
+        void'(put(S, READ_ONCE, random.below(CORES), line));
+      else
+        void'(put_remote(src, random.chance(1, 2) ? READ_SHARED : READ_ONCE, line));
+    end
+  endfunction
+
+  task automatic case_patterns();
+    pool_lines.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      add_local(READ_UNIQUE, b % 4, line_in(b, 190, 'hF00 + b));
+      add_local(READ_SHARED, b % 4, line_in(b, 191, 'hF10 + b));
+      add_local(READ_SHARED, (b + 1) % 4, line_in(b, 191, 'hF10 + b));
+      pool_lines.push_back(line_in(b, 190, 'hF00 + b));
+      pool_lines.push_back(line_in(b, 191, 'hF10 + b));
+      pool_lines.push_back(line_in(b, 192, 'hF20 + b));
+    end
+    send_locals();
+    settle();
+    for (int a = 0; a < STOPS; a++) begin
+      to_cycle(7);
+      put_pattern(a, 1 + a % 3);
+    end
+    for (int a = 0; a < STOPS; a++)
+      for (int d = 1; a + d < STOPS; d++) begin
+        to_cycle(7);
+        put_pattern(a, 1 + random.below(2));
+        put_pattern(a + d, 1 + random.below(2));
+      end
+    for (int a = 0; a < STOPS; a += 3)
+      for (int d = 1; d < STOPS; d++) begin
+        to_cycle(7);
+        put_pattern(a, 3);
+        put_pattern((a + d) % STOPS, 1);
+      end
+    for (int n = 0; n < 40; n++) begin
+      to_cycle(7);
+      for (int a = 0; a < STOPS; a++)
+        if (random.chance(1, 4))
+          put_pattern(a, 1 + random.below(3));
+    end
+    settle();
+  endtask
+
+  // one source far ahead of the dispatcher, its reorder buffer deep in the macro, forwarded data compared in full
+  task automatic case_deep_buffer(int offset);
+    own_hold_allowed = 1;
+    decision_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      void'(put_remote(other_stop(offset), random.chance(1, 2) ? READ_SHARED : READ_ONCE, pool_lines[random.below(pool_lines.size())]));
+    cycles(300);
+    decision_ready_percent = 100;
+    settle();
+    core_ready_low_from[offset % 4] = now + 1;
+    core_ready_low_until[offset % 4] = now + 300;
+    for (int i = 0; i < 40; i++)
+      void'(put_remote(other_stop(offset), i % 4 == 0 ? READ_ONCE : READ_SHARED, pool_lines[3 * (i % 8)]));
+    cycles(320);
+    settle();
+    own_hold_allowed = 0;
+  endtask
+
+  // victim buffer entries taken and freed in changing orders, acknowledgments held per core
+  task automatic case_victims(int vb);
+    logic [36:0] line;
+    logic [36:0] lines[2];
+    int uid[4];
+    // sets 171..174: every line of set 171 + c held by core c alone
+    for (int c = 0; c < CORES; c++)
+      for (int w = 0; w < WAYS; w++)
+        add_local(READ_SHARED, c, line_in(vb, 171 + c, 'hE80 + 8 * c + w));
+    // set 170: lines held by two or three cores, some owned
+    for (int w = 0; w < WAYS; w++)
+      add_local(w % 3 == 0 ? READ_UNIQUE : READ_SHARED, w % 3, line_in(vb, 170, 'hC00 + w));
+    for (int w = 0; w < WAYS; w++) begin
+      add_local(READ_SHARED, (w + 1) % 3, line_in(vb, 170, 'hC00 + w));
+      if (w % 2 == 0)
+        add_local(READ_SHARED, (w + 2) % 3, line_in(vb, 170, 'hC00 + w));
+    end
+    send_locals();
+    settle();
+
+    // four victims with several holders, acknowledged core by core
+    for (int q = 0; q < CORES; q++)
+      ack_blocked[q] = 1;
+    for (int i = 0; i < 4; i++) begin
+      add_local(READ_SHARED, 3, line_in(vb, 170, 'hC10 + i));
+    end
+    send_locals();
+    quiet();
+    probe_victims();
+    release_acks(4'b0001);
+    probe_victims();
+    release_acks(4'b0100);
+    probe_victims();
+    release_acks(4'b0010);
+    probe_victims();
+    probe_lines.delete();
+
+    // entries filled in one order and freed in others
+    victim_alloc(vb, 0, 1);
+    victim_alloc(vb, 1, 1);
+    victim_alloc(vb, 2, 1);
+    victim_alloc(vb, 3, 1);
+    send_locals();
+    quiet();
+    probe_victims();
+    release_acks(4'b0010);
+    victim_alloc(vb, 1, 1);
+    send_locals();
+    quiet();
+    probe_victims();
+    release_acks(4'b0100);
+    victim_alloc(vb, 2, 1);
+    send_locals();
+    quiet();
+    probe_victims();
+    release_acks(4'b1001);
+    victim_alloc(vb, 3, 1);
+    victim_alloc(vb, 0, 1);
+    send_locals();
+    quiet();
+    probe_victims();
+    release_acks(4'b0110);
+    victim_alloc(vb, 2, 1);
+    victim_alloc(vb, 1, 1);
+    send_locals();
+    quiet();
+    probe_victims();
+    release_acks(4'b0001);
+    victim_alloc(vb, 0, 1);
+    send_locals();
+    quiet();
+    probe_victims();
+
+    // one free entry: the second of two allocations in a row waits for an acknowledgment
+    release_acks(4'b1000);
+    next_slot();
+    for (int i = 0; i < 2; i++) begin
+      line = line_in(vb, 171 + i, 'hE00 + 16 * i + victim_serial[i]);
+      victim_serial[i]++;
+      uid[i] = put(S, READ_SHARED, i, line);
+    end
+    cycles(300);
+    if (!seen_field.exists(uid[0]))
+      fail("allocation held back with a free victim entry");
+    if (seen_field.exists(uid[1]))
+      fail("second allocation went ahead with a full victim buffer");
+    release_acks(4'b0100);
+    quiet();
+    probe_victims();
+
+    // two free entries: two allocations in a row go, the third waits
+    release_acks(4'b0001);
+    next_slot();
+    for (int i = 0; i < 3; i++) begin
+      line = line_in(vb, 173 + i % 2, 'hE00 + 16 * (2 + i % 2) + victim_serial[2 + i % 2]);
+      victim_serial[2 + i % 2]++;
+      uid[i] = put(S, READ_SHARED, 2 + i % 2, line);
+    end
+    cycles(300);
+    if (!seen_field.exists(uid[0]) || !seen_field.exists(uid[1]))
+      fail("allocations held back with two free victim entries");
+    if (seen_field.exists(uid[2]))
+      fail("third allocation went ahead with a full victim buffer");
+    release_acks(4'b0010);
+    quiet();
+    probe_victims();
+
+    // one dispatch pair sending forwards and back-invalidations of both lanes to one core, its ready toggling
+    release_acks(4'b1111);
+    for (int q = 0; q < CORES; q++)
+      ack_blocked[q] = 0;
+    for (int q = 1; q < CORES; q++)
+      for (int w = 0; w < WAYS; w++)
+        add_local(READ_SHARED, q, line_in((vb + 1) % BANKS, 180 + q, 'hB80 + 8 * q + w));
+    send_locals();
+    settle();
+    for (int q = 1; q < CORES; q++) begin
+      for (int c = 0; c < CORES; c++)
+        ack_blocked[c] = 1;
+      victim_alloc(vb, q, 1);
+      add_local(READ_SHARED, q, line_in((vb + 1) % BANKS, 180 + q, 'hBE0 + q));
+      send_locals();
+      quiet();
+      lines[0] = victim_held(vb, q);
+      lines[1] = victim_held((vb + 1) % BANKS, q);
+      core_ready_percent[q] = 50;
+      core_ready_percent[(q + 1) % 4] = 70;
+      next_slot();
+      uid[0] = put(S, READ_UNIQUE, (q + 1) % 4, lines[0]);
+      uid[1] = put(S, READ_UNIQUE, (q + 1) % 4, lines[1]);
+      quiet();
+      core_ready_percent[q] = 100;
+      core_ready_percent[(q + 1) % 4] = 100;
+      probe_victims();
+      release_acks(4'(1 << q));
+    end
+    for (int q = 0; q < CORES; q++)
+      ack_blocked[q] = 0;
+    settle();
+    probe_victims();
   endtask
 
   task automatic test_filter();
@@ -2493,6 +2889,7 @@ module srs_stop_tb;
       "bursts": test_bursts();
       "forward_heavy": test_forward_heavy();
       "parity": test_parity();
+      "victims": test_victims();
       default: fail({"unknown test ", test_name});
     endcase
     cycles(20);
