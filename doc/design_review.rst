@@ -5,10 +5,13 @@ Design review
 Rows R1 to R11 are the faults found in the plan before design work, each shown by a
 failing case, with the fix now in "Snoop ring stop specification". Rows S1 to S4 are
 further cases found by reading the plan against the requirements. The last column names
-the run that covers each fix.
+the run that covers each fix. Bench runs are named by their test (``+test=``), and each of
+them is also repeated from random register and memory contents by ``make bench-random``.
+Flow runs are named by their row in the run table.
 
-.. note:: None of the runs in the last column has been made yet. Each row gets its result
-   when its run is recorded.
+.. note:: Rows R6, R7, R8, R11 and S3 are covered only in part. The revision B bench run,
+   equivalence check and sign-off, the flat timing of two abutted stops and the routed
+   design are still to be made, and each row gets its result when its run is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,8 @@ the run that covers each fix.
      - serious
      - 8-bit decision fields, two lane fields per transfer in global order, per-core
        forward queues that take both lanes
-     - bench workload run (throughput figure)
+     - bench runs ``workload`` (``snoops_per_kcycle``) and ``bursts`` (rates of runs of
+       three and of sequential lines, goal 1980)
    * - R2
      - With every slot reserved at each window start, a snoop injected after cycle 0 still
        holds a slot at the next start. Under moderate load some stops waited for most of
@@ -34,7 +38,8 @@ the run that covers each fix.
      - serious
      - reservation on demand through the reserve header bit, and injection only in cycle
        0 after a close that saw it
-     - Murphi message model, bench run with the R2 case
+     - Murphi message model, bench run ``starve`` (longest inject wait against the bound
+       of 31 cycles)
    * - R3
      - With one core's ready low for a long time at full load, the order queue needs an
        entry per window and fills long before the reorder buffers. A close that cannot be
@@ -42,7 +47,8 @@ the run that covers each fix.
      - serious
      - one entry per nonzero window, 16 entries, hold at fewer than 4 free, thresholds
        derived for the closes that follow
-     - Murphi message model, bench run with the R3 case
+     - Murphi message model, bench run ``stall`` (one core's ready low for 500 cycles
+       under load, hold must rise)
    * - R4
      - An allocation overwrites an owned victim before its back-invalidation reaches the
        owner. A remote READ_UNIQUE for the victim right after misses and is not forwarded,
@@ -50,7 +56,9 @@ the run that covers each fix.
      - serious
      - 4-entry victim buffer per bank, compared on every lookup and freed by the
        holders' reports, and an allocation waits while it is full
-     - Murphi pipeline model, bench run with the R4 case
+     - Murphi pipeline model, bench run ``directed`` (victim found after an allocation
+       into a full set, fifth allocation held while the victim buffer is full), bench run
+       ``filter``
    * - R5
      - A core evicts a clean line and requests it again at once. With the bank busy, the
        eviction, which had no bound on its wait, lands after the new request and clears
@@ -58,14 +66,17 @@ the run that covers each fix.
      - serious
      - same-line check on the inject queue head, and an eviction takes its bank after 8
        cycles of waiting
-     - bench run with the R5 case
+     - bench run ``directed`` (eviction and re-request of one line by one core with the
+       bank kept busy)
    * - R6
      - The single-pick debug bit, applied by dropping lane 1's valid after the pick,
        still advances the order position by two, so a snoop is lost and its requester
        never gets an answer.
      - serious
-     - the bit gates the second pick through one kept net at the pick loop's input
-     - revision B bench run with the R6 case
+     - the bit gates the second pick through one kept net at the pick loop's input,
+       driven by a tie-high cell in revision A
+     - kept-net check of the synthesized netlist (the net stands). The revision B bench
+       run is not made yet.
    * - R7
      - Both respin changes touched the one-cycle pick loop. A spare gate up to 30 um away
        adds about 80 to 100 ps at SS, and nothing may be resized, so a base loop closed
@@ -74,33 +85,36 @@ the run that covers each fix.
      - READ_SHARED holds its bank two cycles in revision A already, so change 1 acts at
        E4. The base closes the loop with at least 100 ps of slack, with a spare group in
        the dispatcher.
-     - pick loop slack in the base sign-off, revision B sign-off
+     - pick loop slack in the base sign-off, revision B sign-off. The placed base does not
+       reach the 100 ps yet.
    * - R8
      - With 380 ps budgets each half of a hop may take 442 ps, so two abutted stops need
        884 ps against 822 ps.
      - serious
      - ring ports constrained tighter than the specification's 380 ps, at 461 ps since
        S3, and the abutment stated in the integration notes
-     - flat timing of two abutted stops
+     - ring ports at 461 ps in the function-mode constraints. The flat timing of two
+       abutted stops is not built yet.
    * - R9
      - A source with three snoops in a window takes three consecutive order positions.
        With two head entries the third waits for a macro read and the pick slips.
      - moderate
      - three head entries per source
-     - bench run with the R9 case
+     - bench run ``bursts`` (runs of three from one source at the full rate)
    * - R10
      - With the bank taken above the set index, all lines of a page fall in one bank and
        a streaming run of updating lookups issues every other cycle.
      - moderate
      - bank from line bits 2:0 (1:0 at 4 banks)
-     - bench run with the R10 case
+     - bench run ``bursts`` (sequential lines in global order, every lookup updating)
    * - R11
      - The plan gave no power figure, Vt policy or macro clocking, so the grid, the SLVT
        limit and the SRAM paths had nothing to be checked against.
      - moderate
      - power estimate and grid sizing, RVT and LVT synthesis with SLVT only from repair,
        SRAM clock pins balanced with their flops
-     - IR run, SLVT script, clock report
+     - static drop estimate of run 004 in the run table. The SLVT share and the clock
+       report wait for the routed design.
    * - S1
      - A core acknowledges a back-invalidation late, after a newer request has put it
        back in the set for the same line. Applied to the set, the acknowledgment clears
@@ -108,15 +122,17 @@ the run that covers each fix.
      - serious
      - mark bit 39 of the eviction report. A marked report touches only the victim
        buffer.
-     - bench run with the S1 case
+     - bench run ``directed`` (late acknowledgment after a new entry for the same line)
    * - S2
      - The filter SRAMs are never cleared, so after reset their random rows read as full
        sets of valid ways. Lookups find false hits and allocations evict false victims
        with back-invalidations.
      - serious
-     - every row zeroed after each core reset, with inject and evict ready low until it
-       is done
-     - bench run with the S2 case, bench runs on the netlists from random memory contents
+     - every row zeroed after each core reset, in 256 cycles, with inject and evict ready
+       low until it is done
+     - random-start runs of every bench test (``make bench-random``), bench run
+       ``reset_core``. With the zeroing removed, the ``workload`` run failed 307 checks
+       from a random start.
    * - S3
      - At 411 ps each way the two halves of a hop take the whole 822 ps, leaving nothing
        for the wire at the ring's turns or for clock skew between stops when 16 stops
@@ -124,12 +140,16 @@ the run that covers each fix.
      - serious
      - 100 ps link allowance, ring ports constrained at 461 ps, link allowance included in
        the flat timing of two stops and stated in the integration notes
-     - flat timing of two abutted stops
+     - ring ports at 461 ps in the function-mode constraints. The flat timing of two
+       abutted stops is not built yet.
    * - S4
      - The clear-owner flag is constant 0 in revision A, so synthesis can remove its
        registers and the bank logic behind them. Change 1 of revision B would then need
        new instances.
      - serious
-     - clear-owner path kept through synthesis from ``filter_decode`` to every bank, and
-       checked in the base netlist before freeze
-     - check of the base netlist before freeze, revision B equivalence check
+     - each lane's clear-owner flag driven by a tie-low cell in ``filter_decode`` and
+       kept through synthesis to every bank, with the nets ``read_shared`` and ``apply``
+       kept for the one AND gate of change 1
+     - kept-net check of the synthesized netlist, which was seen to fail on a netlist
+       whose ``second_pick_permit`` was a plain constant. The revision B equivalence check
+       is not made yet.

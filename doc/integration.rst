@@ -26,8 +26,8 @@ The block keeps a link allowance of 100 ps. On every link, turns of the ring inc
 the link delay plus the clock skew between the hop registers of the two stops must stay
 within 100 ps. The block's ring ports are constrained at 461 ps in and out, which leaves
 361 ps for each half of a hop inside a stop and 100 ps for the link within the 822 ps of a
-hop. The flat timing of two abutted stops checks the hop with 100 ps of external delay on
-the link.
+hop. The flat timing of two abutted stops, with 100 ps of external delay on the link, is
+the check of the hop. It is not built yet.
 
 Stop numbers
 ------------
@@ -35,7 +35,7 @@ Stop numbers
 ``stop_id`` is a strap. Stop k gets the number k, so the clockwise neighbour of stop k
 has the number k+1 modulo 16, and the 16 numbers are all different. The strap must be
 constant while ``core_rst_n`` is high, and it may change only while the core reset is
-asserted.
+asserted. The STOP_ID register reads the strap pins directly, without a synchronizer.
 
 Clocks and resets
 -----------------
@@ -46,8 +46,14 @@ the link allowance. ``cfg_clk`` (5 ns) is asynchronous to it.
 ``core_rst_n`` is active low and synchronous to ``core_clk``. The chip asserts it at all
 16 stops together and releases it in the same cycle at all of them, so that every stop
 samples the release at the same edge and starts window 0 in the same cycle. A core reset
-at fewer than 16 stops is not allowed. After the release each stop zeroes its filter for
-256 cycles, and the cluster ports take no request or report until that is done.
+at fewer than 16 stops is not allowed. After the release each stop writes zero to every
+row of its filter in 256 cycles, and the cluster ports take no request or report until
+that is done.
+
+Each reset passes two flops inside the block. The domain enters reset at the second edge
+that samples the port low, and its valid and ready outputs fall in the cycle after that
+edge. In the two cycles before, the stop still takes requests and reports, and these are
+lost with the reset. The cluster must count a transfer in those cycles as lost.
 
 ``cfg_rst_n`` is active low and synchronous to ``cfg_clk``, and it may be applied at one
 stop alone. While it is asserted at a stop, every register ring packet that passes that
@@ -60,7 +66,8 @@ The cluster ports are constrained at 340 ps in and out on ``core_clk``, the regi
 ring ports at 2.5 ns in and out on ``cfg_clk``. The budgets count from the mean clock
 arrival at the port registers of the block, and the chip side of each path must fit in
 them.
-Every output of the block comes from a register.
+Every output of the block comes from a register. The valid and ready outputs pass a gate
+with the internal reset, which is itself a register.
 
 Register ring master
 --------------------
@@ -81,7 +88,9 @@ keeps these rules:
   per stop plus the master's own delay, is lost. A lost write may have taken effect, so
   the master reads the register back before writing it again.
 * A counter snapshot is a write to SNAPSHOT, reads of STATUS until bit 0 is 0, and reads
-  of the snapshot bytes. SNAPSHOT is written only while STATUS[0] is 0.
+  of the snapshot bytes. SNAPSHOT is written only while STATUS[0] is 0, because the stop
+  ignores a write while a snapshot is busy. A snapshot that overlaps a core reset
+  completes after it, and its values are undefined.
 
 Supply
 ------
@@ -91,10 +100,11 @@ connects to them from above. The static drop in the block, at most 3% per rail, 
 counted from these pins. The drop in the chip up to the pins adds to it, so the chip
 budget must leave these 3% to the block.
 
-The block leaves a keep-out of 50 x 40 um on its south edge, its west side one third of
-the block width from the south-west corner, for one of the chip process and thermal
-monitors. The block has no cells and no M1 to M5 routing there. Its M6 and M7 straps and
-wires cross it.
+The block is 298.08 x 187.92 um. It leaves a keep-out of 50 x 40 um on its south edge,
+its west side one third of the block width from the south-west corner, for one of the
+chip process and thermal monitors. In block coordinates it spans x = 99.36 to 149.36 um
+and y = 0 to 40 um. The block has no cells and no M1 to M5 routing there. Its M6 and M7
+straps and wires cross it.
 
 Scan
 ----

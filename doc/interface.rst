@@ -319,9 +319,10 @@ Decision field
    * - 1
      - owned, a hit owner was found and the forward mask is nonzero
    * - 0
-     - shared. For the read class, the line's presence in the set after the update,
-       without the bit of the requester core (snoop bits 46:45), is nonzero. 0 for the
-       write class.
+     - shared. For the read class, the line's presence in the set after the update is
+       nonzero, taken without the bit of the requester core (snoop bits 46:45) when the
+       snoop is local. For a remote snoop every holding core counts. 0 for the write
+       class.
 
 ``cluster_decision_data`` carries the two lane fields of one dispatch pair, lane 0 (the
 earlier) in bits 7:0 and lane 1 in bits 15:8. Lane 0 is valid in every transfer, and lane
@@ -352,10 +353,13 @@ Valid and ready
 
 * A transfer happens at a rising edge of ``core_clk`` at which valid and ready are both 1.
 * All outputs come from registers, and no input reaches an output in the same cycle.
+  The valid and ready outputs pass a gate with the internal reset, which is a register
+  too.
 * Once the stop raises a valid, it keeps valid at 1 and the data stable until the
   transfer. The cluster must do the same on ``cluster_inject`` and ``cluster_evict``.
 * The stop's ready outputs do not wait for valid. They fall only at a transfer that
-  fills the queue or when the core domain enters reset.
+  fills the queue or when the core domain enters reset. They rise after a core reset only
+  once filter initialization is done.
 * The cluster's ready inputs may change in any cycle.
 * The order between different ports is free. Within ``cluster_snoopN`` and
   ``cluster_decision`` it is the global order.
@@ -383,7 +387,7 @@ ignore writes, and so do the bits not listed below.
      - STOP_ID
      - RO
      - ``stop_id``
-     - [3:0] ``stop_id``, [7:4] 0
+     - [3:0] ``stop_id``, read from the strap pins directly, [7:4] 0
    * - 0x01
      - CONTROL
      - RW
@@ -403,7 +407,8 @@ ignore writes, and so do the bits not listed below.
      - SNAPSHOT
      - WO
      -
-     - A write of any value starts a counter snapshot. Reads 0.
+     - A write of any value starts a counter snapshot. A write while STATUS[0] is 1 is
+       ignored. Reads 0.
    * - 0x04 to 0x07
      - SNOOPS
      - RO
@@ -435,7 +440,8 @@ leaving the ordered result stage, 0 to 2 a cycle.
 
 A snapshot copies all four counters at one ``core_clk`` edge between the write and the
 fall of STATUS[0], so a testbench compares exact counts once traffic has stopped. Write
-SNAPSHOT only while STATUS[0] is 0. A write while it is 1 starts no second snapshot.
+SNAPSHOT only while STATUS[0] is 0. The STOP_ID read is a static crossing, because the
+strap is constant while the core runs.
 
 Register ring packets
 ---------------------
@@ -451,15 +457,23 @@ Register ring packets
   answer to a write carries the value after the write.
 * Other packets and all responses pass unchanged.
 * A run of fewer than three flits writes nothing. It is forwarded as far as it goes, with
-  its header answered in place if it is a request for this stop.
+  its header answered in place if it is a request for this stop, and the flits already
+  forwarded stay forwarded.
 
 Reset at the ports
 ------------------
 
-While a domain is in reset, that is while its reset pin is low or its two-flop pipeline
-has not released, every valid and ready output of the domain is 0 and none of its ports
-accepts a transfer. The first cycle out of reset is the one between edges t0+1 and t0+2,
-where t0 is the first edge of the domain's clock that samples its reset pin high.
+Each reset port passes two flops before it acts. A domain is in reset from the second
+rising edge of its clock that samples the port low until the second edge that samples it
+high. The valid and ready outputs of the domain are gated by the internal reset, so they
+are 0 from the first cycle of the internal reset, and none of its ports accepts a transfer
+then. The ring outputs are zero from the edge after. In the two cycles between the fall of
+the reset port and the start of the internal reset the domain runs on, and a transfer it
+accepts in them is lost with the reset. The first cycle out of reset is the one between
+edges t0+1 and t0+2, where t0 is the first edge of the domain's clock that samples its
+reset port high.
+
+The table gives the ports while the internal reset is active and after its release.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +484,7 @@ where t0 is the first edge of the domain's clock that samples its reset pin high
      - after the core release
      - cfg domain in reset
    * - ``ring_*_out``
-     - all 0, empty slots and zero vectors
+     - all 0 from the second cycle of the internal reset, empty slots and zero vectors
      - window 0 starts in the first cycle. Slots are forwarded and notifications merged
        from then on, and injection waits for initialization.
      - unaffected
@@ -483,13 +497,13 @@ where t0 is the first edge of the domain's clock that samples its reset pin high
      - 0 until filter initialization is done, at least 256 cycles
      - unaffected
    * - ``cluster_snoopN_valid``, ``cluster_decision_valid``
-     - 0, queued results dropped
+     - 0 from the first cycle of the internal reset, queued results dropped
      - 0 until the first lookups reach the ports
      - unaffected
    * - ``reg_ring_out_valid``
      - unaffected
      - unaffected
-     - 0, incoming flits dropped
+     - 0 from the first cycle of the internal reset, incoming flits dropped
    * - registers
      - counters cleared. STATUS[1] reads 0 once the reset has crossed.
      - STATUS[1] rises when initialization is done. SINGLE_PICK and COUNT_ENABLE are
@@ -535,21 +549,23 @@ Requests that meet
        place even when that snoop is not forwarded to core N. A slow core port holds the
        decisions back only once the result credits run out.
    * - an eviction and the dispatcher on one bank
-     - An eviction is issued only in a cycle when no snoop takes its bank and the bank is
-       free, and it holds the bank for two cycles. After 8 cycles at the head of the queue
-       it blocks snoops to its bank until it is issued. For an unmarked report and a snoop
-       of another core for the same line dispatched within 48 cycles after the report is
-       accepted, the order is free, and the decision may show the reporting core present
-       or not.
+     - A non-urgent eviction is issued only when its bank is not busy, neither
+       candidate snoop of the pick wants that bank and the dispatcher is not loading an
+       order entry. It holds the bank's issue slot for two cycles. From its 8th cycle at
+       the head of the queue it is urgent and closes its bank to snoops until it is
+       issued. A report is applied within 48 cycles of its acceptance. For an unmarked report and a snoop of another core for the same line
+       dispatched in that interval, the order is free, and the decision may show the
+       reporting core present or not.
    * - a parity error
      - The decision field is 0xC0 at the snoop's place in the global order. There is no
        forward, no update and no allocation. The snoop takes its bank slot as its bits
        say, and the other lane of the pair is unaffected. SNOOPS and PARITY_ERRORS count
        it.
    * - a marked acknowledgment against a new entry for the same line
-     - The report clears the core's bit in the matching victim entry only, and the new set
-       entry keeps its presence. While both match, lookups forward to the union of their
-       presence bits. A marked report that matches no victim entry changes nothing.
+     - The report clears the core's bit in the lowest-numbered matching victim entry that
+       has it set, and the new set entry keeps its presence. While both match, lookups
+       forward to the union of their presence bits. A marked report that matches no
+       victim entry changes nothing.
    * - a snapshot during a core reset
      - STATUS[0] stays 1 through the reset and the snapshot completes after the release.
        Its shadow values are not defined, because the counters are cleared while the

@@ -34,10 +34,10 @@ the block in "Snoop ring stop integration notes".
      - function
    * - ``ring_lane``
      - 2
-     - hop registers of one direction, receive, insert and remove
+     - hop and receive registers of one direction, insert and remove
    * - ``window_order``
      - 1
-     - window counter, notification merge, hold and reserve, order queue
+     - window counter, notification merge, hold and reserve, close register, order queue
    * - ``reorder_buffer``
      - 16
      - 64 x 64 two-port macro FIFO and three-entry head buffer for one source
@@ -60,11 +60,12 @@ the block in "Snoop ring stop integration notes".
      - 1
      - register ring node, registers, counters, crossings
 
-The SRAMs, clock gates and synchronizers sit behind the wrappers ``srs_ram_2p64x64``,
-``srs_ram_sp256x256``, ``srs_clock_gate`` and ``srs_sync2``.
+The SRAMs, clock gates, synchronizers and tie cells sit behind the wrappers
+``srs_ram_2p64x64``, ``srs_ram_sp256x256``, ``srs_clock_gate``, ``srs_sync2`` and
+``srs_tie``.
 
-.. note:: The measured cell count of each unit is added to this table after the first
-   synthesis.
+.. note:: The cell count of each unit is added to this table from a synthesis report by
+   unit. The totals of the whole design are given in section "Sizes and margins".
 
 Clocks, resets and windows
 --------------------------
@@ -151,8 +152,12 @@ the ccw copy to stops src-1 to src-7 (modulo 16), so a valid slot that reaches a
 is always meant for it. The stop is the last receiver of a cw slot when
 ``(stop_id - src) mod 16 = 8`` and of a ccw slot when ``(src - stop_id) mod 16 = 7``.
 The last receiver forwards the slot with valid cleared. Its hold and reserve bits are
-still merged, and the source and snoop bits pass unchanged. Each receiver writes the
-snoop into its reorder buffer for src at the edge at which it forwards the slot.
+still merged, and the source and snoop bits pass unchanged.
+
+Beside its hop registers each direction has a receive register, which holds a valid bit,
+the source stop and the 64-bit snoop. It is loaded from the ring input at every edge, as
+the hop register is. The reorder buffer for src is written from the receive register at
+the next edge, one edge after the slot has passed the stop.
 
 In cycle c the stop injects the head of its inject queue when all of these hold:
 
@@ -163,10 +168,17 @@ In cycle c the stop injects the head of its inject queue when all of these hold:
 * filter initialization is done.
 
 The snoop is written into both outgoing slot registers with valid set, the source set to
-``stop_id`` and bit 64 cleared, and at the same edge into the reorder buffer for its own
-source. No register bit gates injection. The own count for window n is the
-number of snoops injected in window n-1 (0 to 3). A snoop injected in cycle 7 enters the
-registers at the close and counts in the window that closes.
+``stop_id`` and bit 64 cleared. No register bit gates injection. The injection decision
+drives only the hop registers and ``cluster_inject_ready``, because it follows the ring
+inputs in the same cycle. Its other users take a registered copy one edge later: the
+write of the snoop into the reorder buffer for its own source, the pop of the inject
+queue, the own count and the reserve flag. The own snoop therefore reaches its buffer one
+edge after the injection, as a received snoop does one edge after it passes. The ring
+outputs and the ready output are not delayed by this.
+
+The own count for window n is the number of snoops injected in window n-1 (0 to 3). A
+snoop injected in cycle 7 enters the hop registers at the close and counts in the window
+that closes.
 
 Each direction has 16 slot registers around the ring, 128 slot cycles a window, and a
 cw copy takes 8 of them, so the ring carries at most 16 snoops a window on average. That
@@ -176,27 +188,33 @@ Reservation on demand
 ~~~~~~~~~~~~~~~~~~~~~
 
 A snoop injected after cycle 0 is still on the ring at the next window start, so a stop
-can find its incoming slots taken window after window. A stop sets ``own_reserve`` in
-cycle 0 of window n, and keeps it for the rest of window n, when its inject queue head
-was waiting, injection was allowed in window n, and it could not inject because an
-incoming slot was taken. After a close that saw the reserve bit, all stops inject
-only in cycle 0 of the next window. The ring then carries only cycle-0 snoops, which
-reach their last receivers within 8 cycles, so all slots are free at the start of the
-window after that and the waiting stop injects then. Bursts of three remain possible
-while no stop is waiting.
+can find a slot taken window after window. The stop's ``own_reserve`` for window n+1 is 1
+when, in cycle 0 of window n, the head of its inject queue was waiting and had passed the
+same-line check, injection was allowed in that cycle by hold and reserve, and the snoop
+could not go because an outgoing slot was taken. The bit is registered at the close of
+window n, merged through window n+1 and seen by every stop at the close of n+1. All stops
+then inject only in cycle 0 of window n+2. The ring carries only cycle-0 snoops in that
+window, which reach their last receivers within 8 cycles, so every slot is free in cycle 0
+of window n+3.
+
+A stop that fails in cycle 0 of window n therefore injects in cycle 0 of window n+3 at the
+latest, while no hold is seen. The longest wait starts in cycle 1 of window n-1, when the
+head can be blocked for the rest of that window and then fails in cycle 0 of window n, and
+it lasts 7 + 3 x 8 = 31 cycles. Bursts of three remain possible while no stop is waiting.
 
 Notification and window order
 -----------------------------
 
 The notification vector holds 2 bits per stop, stop i at bits 2i+1:2i. The hold and
-reserve bits in the headers of both slot registers follow the same merge. Each outgoing
-register is loaded
+reserve bits in the headers of both slot registers follow the same merge. The stop's own
+values for window n (its own count, ``own_hold`` and ``own_reserve``) are registered at
+the close of window n-1 and stay constant through window n. Each outgoing register is
+loaded
 
-* at the close of window n-1 with the stop's own value only, which is its own count for
-  window n at the bits of ``stop_id`` and its ``own_hold`` and ``own_reserve`` as they
-  stand in cycle 7,
+* at the close of window n-1 with the own values for window n only, the own count at the
+  bits of ``stop_id``,
 * at the end of cycles 0 to 6 of window n with the OR of the incoming register and the
-  own value.
+  own values.
 
 .. list-table:: Merge at stop j in window n
    :header-rows: 1
@@ -226,18 +244,9 @@ During cycle 7 of window n the stop computes
 * ``reserve_seen = cw_in.reserve | ccw_in.reserve | own_reserve``,
 
 and uses them at the close. Stops j-8 and j+8 are the same stop, so V holds the counts
-of all 16 stops and is the same at all stops.
-
-A stop at distance d of 1 to 7 contributes its hold and reserve bits as they were in
-cycle 7-d, and the stop at distance 8 as they were loaded at the previous close. The
-values of ``hold_seen`` and ``reserve_seen`` agree at all stops when the bits of each
-stop are steady through the window. A hold raised during window m and still high at its
-close is loaded at that close and reaches all stops by the close of m+1, which is what
-the thresholds below rely on. A reserve set in cycle 0 of window n reaches the stops at
-distance 1 to 7 by the close of n, and the opposite stop one window later. The opposite
-stop cannot block the waiting stop at a window start, because its snoop from cycle c of
-1 to 7 is then c stops short of the waiting stop on either ring, and its snoop from
-cycle 0 ends at or before the waiting stop.
+of all 16 stops. Every stop merges the same own values of every other stop for the
+window, because these do not change within it, so V, ``hold_seen`` and ``reserve_seen``
+are the same at all stops.
 
 Injection in window n+1 follows from the close of window n:
 
@@ -245,40 +254,50 @@ Injection in window n+1 follows from the close of window n:
 * otherwise only in cycle 0 if ``reserve_seen``,
 * otherwise in any cycle, at most 3.
 
-If V is nonzero at the close of window n, the entry (V, start = n mod 16) is written into
-the order queue at that edge. The entry orders the snoops injected during window n-1:
-stop s = start first, then s+1 to s+15 (modulo 16), and the snoops of each stop in its
+Every close of window n loads V and the start stop n mod 16 into the close register. In
+the next cycle, cycle 0 of window n+1, the vector is rotated by the start and appended to
+the order queue. The next free entry is loaded at the end of that cycle and is marked used
+only when V is nonzero. The entry orders the snoops injected during window n-1: stop
+s = start first, then s+1 to s+15 (modulo 16), and the snoops of each stop in its
 injection order, oldest first. For example, with start 14 and counts of 1 at stop 15 and
-2 at stop 1, the order is the snoop of stop 15, then the two of stop 1. The snoops of
-window n-1 have reached all stops by this close, because the last cw receiver of a
-snoop injected at the close of n-1 writes it at the close of n.
+2 at stop 1, the order is the snoop of stop 15, then the two of stop 1.
+
+The snoops of window n-1 are in their reorder buffers at all stops by the append. A snoop
+injected at the close of n-1 enters the receive register of its last cw receiver at the
+close of n and is written into the reorder buffer at the edge that appends the entry.
 
 Hold flow control
 -----------------
 
-``own_hold`` is evaluated every cycle. It is 1 when the reorder buffer of any source has
-fewer than 10 free entries of its 67 (64 in the macro and 3 in the head buffer), or when
-the order queue has fewer than 4 free entries of its 16. A close that saw
-``hold_seen`` stops all injection in the next window. A close must always find room in
-the order queue, because a lost window would leave this stop in an order that the other
-15 do not share.
+The hold condition is 1 when the reorder buffer of any source has fewer than 10 free
+entries of its 67 (64 in the macro and 3 in the head buffer), or when the order queue has
+fewer than 4 free entries of its 16. ``own_hold`` for window n+1 is the hold condition in
+cycle 7 of window n. A reorder buffer forms its part of the condition from registered
+state only: its count, a pending macro read and a pending write. A snoop in a receive
+register and the own snoop registered after its injection are pending writes, so each
+counts as occupying its source's buffer. The free count of the order queue treats an
+entry in the close register as taken. The close register is always empty in cycle 7, so
+the count made in that cycle is the free count before the close. A close that saw
+``hold_seen`` stops all injection in the next window. The append after a close must always
+find room in the order queue, because a lost window would leave this stop in an order
+that the other 15 do not share.
 
-The threshold of 10 of 67 covers what can still arrive after ``own_hold`` rises at stop k
-in window m. The bit is loaded at the close of m at the latest, all stops see it at the
-close of m+1, and nothing is injected in m+2. Until then a source can still deliver the
-snoops of window m-1 that are in flight, those it injects in the rest of window m and
-those of window m+1. That is three windows at three a window, 9 snoops, and one more can
-arrive at the edge at which the check is made, 10 in all. A buffer that saw 10 or more
-free entries therefore takes all snoops that follow, even when the dispatcher takes
-none.
+The threshold of 10 of 67 covers what a buffer can still receive after the last check
+that found no hold, in cycle 7 of window m-1. The next check, in cycle 7 of window m, sets
+``own_hold`` for window m+1, all stops see it at the close of m+1, and nothing is injected
+in m+2. Until then a source can still deliver its snoops of window m-1 that are in flight
+and those of windows m and m+1. That is three windows at three a window, 9 snoops, and one
+more can enter the receive register at the edge at which the check is made, 10 in all. A
+buffer that saw 10 or more free entries therefore takes all snoops that follow, even when
+the dispatcher takes none.
 
-The threshold of 4 of 16 covers the closes that still write an entry after the order
-queue is seen with fewer than 4 free. If ``own_hold`` rises in window m, the closes of m
-and m+1 write entries for windows m-1 and m, and the close of m+2 writes one for window
-m+1, the last window with injection. The close of m+3 finds V zero. Three entries fit in
-the 3 free entries that raised the hold. If the queue had 4 free when checked in cycle
-7, the close of m leaves 3, the hold rises in window m+1 and the same count applies from
-there.
+The threshold of 4 of 16 covers the closes that still append an entry after the order
+queue is seen with fewer than 4 free. If the check in cycle 7 of window m finds the
+condition, the closes of m and m+1 append entries for windows m-1 and m, and the close of
+m+2 appends one for window m+1, the last window with injection. The close of m+3 finds V
+zero. Three entries fit in the 3 free entries that raised the hold. If the queue had 4
+free at the check of window m-1, the append after the close of m-1 leaves 3 and the same
+count applies from window m.
 
 The Murphi message model in "Ordering models" covers injection, reservation,
 notification, order and hold.
@@ -291,7 +310,8 @@ is a 64 x 64 two-port macro FIFO followed by a three-entry head buffer in flops,
 snoops leave in arrival order. At most one snoop per cycle arrives for a source. When
 the macro part is empty and the head buffer has room, counting macro reads in flight, an
 arriving snoop is written straight into the head buffer, otherwise into the macro. The
-macro is read at most once a cycle to refill the head buffer.
+macro is read at most once a cycle to refill the head buffer. A read and a write of the
+same macro row at one edge return the old row.
 
 A head entry holds the 64-bit snoop with its bank (line bits 2:0 at 8 banks, 1:0 at 4),
 hold2 and alloc, computed on entry, so the pick loop reads flops only. The dispatcher pops
@@ -301,16 +321,21 @@ buffer from overflowing, and an assertion checks it.
 Dispatcher
 ----------
 
-In each cycle the dispatcher picks the next one or two snoops in global order from the
-head entry of the order queue and the 16 head buffers. Lane 0 carries the earlier. The
-pick is a single loop closed in one cycle, because each pick depends on the one before.
+In each cycle the dispatcher picks the next one or two snoops in global order from its
+loaded order entry and the 16 head buffers. Lane 0 carries the earlier. The pick is a
+single loop closed in one cycle, because each pick depends on the one before.
+
+While the dispatcher holds no entry, it loads the head entry of the order queue in the
+cycle after that entry reaches the head, and it picks from the entry from the next cycle
+on. An entry is popped when its last snoop is picked, and the next entry, if the queue
+holds one, is loaded at the same edge, so entries follow each other without a gap. Every
+snoop of an entry is in its reorder buffer when the entry reaches the head.
 
 The first candidate A is the next snoop in order. It goes when
 
 * its head entry is present,
 * its bank is free in the next lookup slot,
-* it does not allocate, or its bank's victim buffer is sure to have a free entry at E4,
-  whatever the lookups already in flight to that bank do,
+* it does not allocate, or its bank has room in the victim buffer (below),
 * the result buffering has a credit.
 
 The second candidate B is the snoop after A in order within the same order entry. B never
@@ -318,20 +343,39 @@ comes from the next entry. B goes when A goes and
 
 * ``second_pick_permit`` is 1,
 * bank(B) differs from bank(A) and B's bank is free,
-* the allocation rule above holds for B,
-* the result buffering has two credits.
+* the victim room rule holds for B.
 
-``second_pick_permit`` is one net at the input of the pick loop. Revision A drives it
-with a constant 1 and keeps it through synthesis (``keep`` attribute), and revision B
-gates it with the synchronized ``SINGLE_PICK`` bit (section "Revision B").
+A pick cycle takes one credit, whether it picks one snoop or two (section "Result
+credits").
 
-A lookup with hold2 makes its bank busy for the pick in the next cycle. The dispatcher
-issues the head of the eviction queue on its bank when that bank is free and no snoop
-takes it in this cycle, and the eviction then uses the bank for two cycles. An eviction
-that has waited 8 cycles at the head of the queue makes its bank busy for snoops until it
-is issued. A snoop whose bank is busy stalls the pick and the snoops behind it, so the
-banks see the lookups in global order. An order entry is popped when its last snoop is
-picked.
+An allocating lookup may go when its bank has at least two free victim buffer entries, or
+one free entry and no allocating lookup was picked for that bank two or three cycles
+earlier. This keeps a free entry for the lookup at E4 whatever the lookups already in
+flight to that bank do.
+
+``second_pick_permit`` is one net at the input of the pick loop, used once, in the term
+of the second pick. Revision A drives it from a tie-high cell instantiated through
+``srs_tie``, so that the net keeps its name through synthesis and placement, and revision
+B gates it with the synchronized ``SINGLE_PICK`` bit (section "Revision B").
+
+A lookup with hold2 makes its bank busy for the pick in the next cycle. A snoop whose bank
+is busy stalls the pick and the snoops behind it, so the banks see the lookups in global
+order.
+
+The loop computes the next pick state for no pick, one pick and two picks from flops and
+keeps the three in registers. The picks are registered as well, and at the start of the
+next cycle they select one of the three states, so the picks drive only a few flops. The
+bank, hold2 and alloc of the candidates are looked up from the head entries by one-hot
+selects on the candidates' stops.
+
+The dispatcher issues the head of the eviction queue to its bank. A non-urgent eviction
+is issued only when its bank is not busy and neither candidate wants that bank, and not
+in a cycle in which the dispatcher loads an entry. An eviction becomes urgent when it has
+waited 8 cycles at the head of the queue, counted from the edge at which it became the
+head, and from exactly its 8th cycle there its bank is closed to snoops until it is
+issued. An unmarked eviction uses its bank for two cycles, a read and a write of the set.
+A marked eviction takes its bank's issue slot for two cycles as well but makes no SRAM
+access.
 
 The dispatch register (E2) holds, for each lane, the valid bit, the snoop and its bank.
 
@@ -380,14 +424,15 @@ way w at bits 32w+31:32w. A way is valid when its presence bits are nonzero.
    * - 30
      - owner
    * - 31
-     - 0 at 8 banks, tag bit 26 at 4 banks
+     - written 0 at 8 banks, tag bit 26 at 4 banks
 
 Update flags
 ~~~~~~~~~~~~
 
 ``filter_decode``, one instance per lane in the E2 to E3 stage, derives the update flags
-from the opcode and locality: allocate, set_presence, clear_presence, set_owner,
-clear_owner and invalidate. Evictions use the same flags.
+of a snoop from the opcode and locality: allocate, set_presence, set_owner, invalidate and
+clear_owner. It has no clear_presence output. The bank derives clear_presence from an
+unmarked eviction report.
 
 .. list-table:: Update flags (core c is the requester or reporter)
    :header-rows: 1
@@ -421,17 +466,20 @@ clear_owner and invalidate. Evictions use the same flags.
 A bank applies the flags to the hit way in this order: invalidate (presence and owner to
 0), clear_owner, clear_presence, set_presence, set_owner. A way whose presence becomes 0
 is invalid and its owner bit is written 0. On a miss only an allocating lookup changes the
-set. Revision A never sets clear_owner, but its net runs from each ``filter_decode``
-through the lane registers to the update logic of every bank and is kept through
-synthesis, so that revision B changes only ``filter_decode``.
+set. In revision A the clear_owner flag of each ``filter_decode`` is driven by a tie-low
+cell through ``srs_tie``. Its net runs through the lane registers to the update logic of
+every bank and is kept through synthesis, so that revision B changes only
+``filter_decode``. The module also keeps its nets ``read_shared`` (the opcode decode) and
+``apply`` (no parity error), the two inputs of the gate that change 1 adds.
 
 Lookup and forward
 ~~~~~~~~~~~~~~~~~~
 
 In E3 the SRAM reads the set. In E4 the eight ways and the four victim buffer entries of
 the bank are compared, the result is registered and, for an updating lookup, the new row
-is written at the same edge. The bank is busy for this second cycle. A hit is a valid way
-with an equal tag. A victim entry matches when it has presence bits and holds the line.
+is written at the same edge. The bank is busy for this second cycle, and the SRAM's read
+output stays unchanged in a write cycle. A hit is a valid way with an equal tag. A victim
+entry matches when it has presence bits and holds the line.
 
 The present cores are the presence bits of the hit way OR those of a matching victim
 entry, read before the update. The lookup finds a hit owner when the hit way or the
@@ -444,8 +492,9 @@ in both cases without the requester core when the snoop is local. The snoop is f
 to the cores in the mask. The decision field ("Snoop ring stop interface", section
 "Decision field") reports the mask, the owned bit (a hit owner was found and the mask is
 nonzero) and the shared bit. For the read class, shared is 1 when the presence of the
-line in the set after the update, with the bit of the requester core (snoop bits 46:45)
-cleared, is nonzero. For the write class it is 0.
+line in the set after the update is nonzero, taken without the bit of the requester core
+(snoop bits 46:45) when the snoop is local. For a remote snoop every holding core counts.
+For the write class shared is 0.
 
 Allocation and replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,7 +512,7 @@ Victim buffer
 
 Each bank has a victim buffer of 4 entries (line, presence, owner). Each lookup compares
 it, so a later snoop for a victim still reaches the cores that hold it until they have
-dropped it. An entry with no presence bits is free.
+dropped it. An entry with no presence bits is free. Snoops never change victim entries.
 
 Evictions and marked acknowledgments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,8 +522,8 @@ marked report acknowledges a BACK_INVALIDATE. A core sends one for each BACK_INV
 it receives, whether or not it still held the line. An unmarked report says that the core
 dropped the line on its own.
 
-* A marked report from core c clears bit c of the matching victim entry. If no entry
-  matches, nothing changes. It never touches the set.
+* A marked report from core c clears bit c of the lowest-numbered matching victim entry
+  that has bit c set. If no entry matches, nothing changes. It never touches the set.
 * An unmarked report from core c applies clear_presence(c) to the line in the set and
   changes nothing on a miss. It never touches the victim buffer.
 
@@ -482,7 +531,9 @@ A marked report therefore cannot clear the presence of a newer entry for the sam
 An eviction is applied two cycles after it is issued, and a report accepted at edge t is
 applied within 48 cycles. It waits behind at most three other reports, each report takes
 its bank at the latest 8 cycles after reaching the head of the queue, once an earlier use
-of that bank has ended, and the update follows two cycles after issue.
+of that bank has ended, and the update follows two cycles after issue. The order between
+an unmarked report and a snoop of another core for the same line that is dispatched within
+these 48 cycles is free, and the decision may reflect either order.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -503,13 +554,14 @@ stop injects nothing until this is done. Victim buffers and replacement pointers
 Cluster ports
 -------------
 
-``cluster_in`` holds an inject queue of 4 snoops and an eviction queue of 4 reports.
-Each port is ready when its queue has room, initialization is done and the core reset is
-released. The inject queue head is not injected while the eviction queue holds a report
-whose core and line equal the requester core (bits 46:45) and the line of the snoop.
-Once issued to its bank, such a report is applied two cycles later, long before the
-snoop can reach a bank. A later request from the same core for the line therefore finds
-the eviction applied.
+``cluster_in`` holds an inject queue of 4 snoops and an eviction queue of 4 reports. Each
+port is ready when its queue has room, initialization is done and the core domain is out
+of reset. The inject queue head is not injected while the eviction queue holds a report
+whose core and line equal the requester core (bits 46:45) and the line of the snoop. The
+check compares every queued snoop with every queued report, and the result of the head is
+taken. Once issued to its bank, such a report is applied two cycles later, long before
+the snoop can reach a bank. A later request from the same core for the line therefore
+finds the eviction applied.
 
 ``cluster_out`` takes the registered results of both lanes, keeps them in global order
 and drives the decision port and the four forward ports. One transfer on the decision
@@ -524,48 +576,65 @@ Pipeline and latency
 --------------------
 
 The decision latency is counted from the close of a window to the edge at which
-``cluster_decision_valid`` rises with the decision of that window's first snoop in order,
-with the dispatcher and banks idle and ready high.
+``cluster_decision_valid`` rises with the decision of the first snoop of the entry that
+the close appends, with the dispatcher and banks idle and ready high. Edges E2 to E6 are
+the lookup stages named in the sections on the dispatcher and the filter.
 
 .. list-table:: Pipeline from a window close
    :header-rows: 1
-   :widths: 12 18 70
+   :widths: 10 10 18 62
 
    * - edge
+     - cycles after the close
      - stage
      - action at the edge
-   * - E1
+   * - C
+     - 0
      - close
-     - V and start written into the order queue. All snoops of the entry are already in
-       their reorder buffers.
+     - V and the start stop loaded into the close register. The last snoops counted in V
+       enter their receive registers.
+   * - Q
+     - 1
+     - order queue append
+     - rotated vector and start written into the empty order queue as its head entry.
+       The last snoops of the entry written into their reorder buffers.
+   * - L
+     - 2
+     - dispatcher load
+     - head entry loaded into the dispatcher's pick state and entry tables
    * - E2
-     - dispatch
-     - pick made in the cycle after E1, lanes registered with snoop and bank
+     - 3
+     - pick and dispatch
+     - first pick made in the cycle after L, lanes registered with snoop and bank
    * - E3
-     - read
+     - 4
+     - SRAM read
      - bank address and enable captured by the SRAM, update flags registered
    * - E4
-     - compare
+     - 5
+     - compare and write
      - ways and victim entries compared, result registered, updated row and victim entry
        written
    * - E5
+     - 6
      - ordered result
      - decision fields and forwards of the pair enter the result buffering
    * - E6
+     - 7
      - port
      - port registers loaded, ``cluster_decision_valid`` rises
 
-The latency is therefore 5 cycles, E1 to E6, against the specification's limit of 8.
-Later snoops of the window follow at two a cycle. The testbench reports it as the figure
-``decision_latency_cycles``. Its throughput figure ``snoops_per_kcycle`` counts valid lane
-fields per 1000 cycles in steady state, with all 16 stops injecting one snoop per window
-at spread addresses (line[2:0] equal to the snoop's position in global order modulo 8,
-random tags). The ideal is 2000 and the goal at least 1980. The throughput workload uses
-the hit rates of a 16-cluster system, where about 1 in 16 remote snoops finds a local
-copy and 1 in 16 snoops is local.
+The latency is therefore 7 cycles, from C to E6, against the specification's limit of 8.
+Later snoops of the window follow at two a cycle. The testbench reports the latency as
+the figure ``decision_latency_cycles``. Its throughput figure ``snoops_per_kcycle``
+counts valid lane fields per 1000 cycles in steady state, with all 16 stops injecting one
+snoop per window at spread addresses (line[2:0] equal to the snoop's position in global
+order modulo 8, random tags). The ideal is 2000 and the goal at least 1980. The
+throughput workload uses the hit rates of a 16-cluster system, where about 1 in 16
+remote snoops finds a local copy and 1 in 16 snoops is local.
 
-.. note:: The measured latency and throughput figures are entered here from the testbench
-   runs.
+The testbench prints both figures, and their latest values are kept in the section
+"Targets and results" of the project overview.
 
 Register ring and registers
 ---------------------------
@@ -604,9 +673,17 @@ pass unchanged. Flit formats and packet rules are given in "Snoop ring stop inte
      - PARITY_ERRORS, HOLD_WINDOWS
      - 16-bit saturating snapshots of parity errors and of closes that saw hold
 
-The counters are in ``core_clk``, are cleared by a core reset and count while the
-synchronized COUNT_ENABLE is 1. ``cluster_out`` gives the decision events at the ordered
-result stage and ``window_order`` a pulse at each close that saw hold.
+STOP_ID reads the strap pins directly. This is a static crossing into ``cfg_clk``,
+because the strap is constant while the core runs. The counters are in ``core_clk``, are
+cleared by a core reset and count while the synchronized COUNT_ENABLE is 1. SNOOPS and
+FORWARDS wrap, and PARITY_ERRORS and HOLD_WINDOWS saturate. ``cluster_out`` gives the
+decision events at the ordered result stage and ``window_order`` a pulse at each close
+that saw hold.
+
+A valid flit that follows a cycle without a valid flit, or the end of the cfg reset, is
+taken as a header, and the master leaves at least one idle cycle between packets, so a
+stop finds the next header after a cut packet. A fragment of fewer than three flits writes
+nothing. The flits of it that were already forwarded stay forwarded.
 
 Control bits reach ``core_clk`` through ``srs_sync2``, and the initialization done bit
 reaches ``cfg_clk`` the same way. The counters cross by a four-phase handshake. A write
@@ -615,24 +692,30 @@ side then copies the counters into a register that stays stable while the reques
 high and raises an acknowledge, which returns through ``srs_sync2``. The ``cfg_clk`` side
 loads its shadow registers when the synchronized acknowledge rises and then lowers the
 request, and the core side lowers the acknowledge in turn. STATUS[0] is 1 from the write
-until the shadow registers are loaded.
+until the shadow registers are loaded, and a write to SNAPSHOT while it is 1 is ignored.
 
 Reset of one domain
 -------------------
 
-Either reset alone leaves the other domain running. While a domain is in reset, that is
-while its reset pin is low or its two-flop pipeline has not released, every valid and
-ready output of the domain is 0 and no port of the domain accepts a transfer.
+Either reset alone leaves the other domain running. A domain is in reset from the second
+rising edge of its clock that samples its reset port low until the second edge that
+samples it high. The valid and ready outputs of the domain are gated by the internal
+reset, so they are 0 from the first cycle of the internal reset, and no port of the
+domain accepts a transfer. The ring outputs are zero from the edge after. In the two
+cycles between the fall of the reset port and the start of the internal reset the domain
+runs on, and what it accepts in them is lost with the reset.
 
 A core reset clears the queues, buffers, counters and pipeline registers of the core
 domain and drops their contents. The ring outputs are all zero (empty slots and zero
 vectors) and the ring inputs are ignored. After the release the stop starts window 0,
-forwards slots, merges notifications, zeroes the filter and only then raises inject and
-evict ready. The register ring keeps working. STATUS[1] falls and rises again when the
-new initialization is done, the synchronized control bits are taken again from CONTROL
-two cycles after the release, and a snapshot in progress completes after the release.
-The chip applies a core reset at all 16 stops in the same cycle, because a stop that
-restarts alone loses the window alignment and the order that the other stops share.
+forwards slots, merges notifications, writes zero to every filter row in 256 cycles and
+only then raises inject and evict ready. The register ring keeps working. STATUS[1] falls
+and rises again when the new initialization is done, and the synchronized control bits
+are taken again from CONTROL two cycles after the release. A snapshot that overlaps the
+core reset completes after it, and its values are undefined because the counters are
+cleared while the handshake is open. The chip applies a core reset at all 16 stops in the
+same cycle, because a stop that restarts alone loses the window alignment and the order
+that the other stops share.
 
 A cfg reset may be applied at one stop alone. ``reg_ring_out_valid`` is 0, incoming flits
 are dropped, CONTROL returns to 0x02 and the shadow registers to 0. A packet cut by the
@@ -680,15 +763,17 @@ Port budgets count from the mean clock arrival at the port registers.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The core is a rectangle of about 1.6:1 with the long side east-west, sized for a starting
-utilization of 62% (section "Sizes and margins"). The clockwise ring and notification
+The core is a rectangle of 1.6:1 with the long side east-west, sized for a starting
+utilization of 62% (section "Sizes and margins"). The die is 298.08 x 187.92 um and the
+core 293.76 x 183.60 um, with a margin of 2.16 um. The clockwise ring and notification
 enter on the west and leave on the east, and the counter-clockwise ones the reverse. The
 cluster ports are on the north. The register ring, clocks, resets, ``stop_id`` and scan
 are on the south, clear of the keep-out.
 
-A keep-out of 50 x 40 um on the south edge, its west side one third of the core width
-from the south-west corner, is left to one of the chip's process and thermal monitors. It
-holds no cells and no routing or grid on M1 to M5.
+A keep-out of 50 x 40 um on the south edge, its west side one third of the die width
+from the south-west corner, is left to one of the chip's process and thermal monitors. In
+die coordinates it spans x = 99.36 to 149.36 um and y = 0 to 40 um, snapped outwards to
+the sites. It holds no cells and no routing or grid on M1 to M5.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -798,16 +883,47 @@ Area
 
 At 4 banks the macros take 11,172 + 3,745 = 14,917 um2.
 
-With about 10,000 um2 of standard cells, 36,089 um2 at 62% utilization needs a core of
-58,208 um2. At 1.6:1 that is about 305 x 191 um. Two columns of banks and a channel take
-2 x 33.25 + 20 = 86.5 um on each side, which leaves 132 um in the centre for a reorder row
-of 8 x 8.36 = 67 um. Two banks stacked take 168 of the 191 um height.
+.. list-table:: Measured size at 8 banks
+   :header-rows: 1
+   :widths: 56 20 24
 
-.. note:: The cell area is an estimate. The outline is recomputed from the first
-   synthesis, at 4 banks as well if that is chosen.
+   * - figure
+     - value
+     - run in the run table
+   * - cells after synthesis
+     - 48,969
+     - 001
+   * - registers
+     - 9,681
+     - 001
+   * - cell area after synthesis
+     - 6,771 um2
+     - 001
+   * - cells and macros after synthesis
+     - 32,860 um2
+     - 001
+   * - placed instances, with scan, spares and repair
+     - 68,555
+     - 002
+   * - cell area after placement
+     - 8,875 um2
+     - 002
+
+The stop comes to about 49,000 synthesized cells and about 69,000 placed instances with
+scan flops, spares and timing repair, before the clock tree and routing. At 4 banks it
+would be smaller still, so 8 banks come nearest to the specification's estimate of about
+80,000 instances, and ``NUM_BANKS`` stays at 8.
+
+The floorplan sizes the core for the synthesized cells and the macros at 62% and 1.6:1,
+and snaps its sides to 2.16 um, a common step of the rows and the macro pin tracks. On
+the netlist of run 001 this gave a core of 293.76 x 183.60 um (53,934 um2), with the
+cells and macros at 61.7% (run 002 in the run table). Run 011 has the same outline at
+62.0%. Two columns of banks and a channel take 2 x 33.25 + 20 = 86.5 um on each side,
+which leaves 293.76 - 2 x 86.5 = 120.8 um in the centre for a reorder row of 8 x 8.36 =
+67 um. Two banks stacked take 168 of the 183.60 um height.
 
 The ports need 208 pins on each of the west and east edges, 390 on the north and 59 on
-the south, which leaves at least 0.78 um of edge per pin.
+the south. The north edge of 298.08 um leaves 0.76 um per pin, the least of the four.
 
 Hop budget
 ~~~~~~~~~~
@@ -840,8 +956,8 @@ link.
 Order queue depth
 ~~~~~~~~~~~~~~~~~
 
-An entry is written at most once a window. At full load each entry holds 16 snoops, which
-the dispatcher takes at two a cycle in the 8 cycles before the next close, so normal
+At most one entry is appended a window. At full load each entry holds 16 snoops, which
+the dispatcher takes at two a cycle in the 8 cycles before the next append, so normal
 operation holds one or two entries. The rest of the 16 entries absorbs a stall of the
 result side. Hold rises at 13 entries in use, about 100 cycles of backlog at one entry a
 window, and the 3 entries above the threshold take the closes that follow (section "Hold
@@ -869,17 +985,16 @@ acknowledgments makes allocations wait, which costs rate but not correctness.
 Result credits
 ~~~~~~~~~~~~~~
 
-The dispatcher takes one credit for each snoop it picks and gets it back when the
-lookup's decision and forwards have left the result buffering. With all ready inputs
-high, a credit taken in pick cycle p returns at the transfer at the end of cycle p+5 (E2
-at the end of p, E6 at the end of p+4) and can be used again in cycle p+6. Two picks a
-cycle over these 6 cycles need 12 credits. Fewer credits cap the rate below two a cycle.
-A core that takes fewer than two forwards a cycle slows the dispatcher through the
-credits, and the forward-heavy run records the rate reached.
-
-.. note:: The credit count is confirmed against the result path of ``cluster_out`` once
-   its RTL is written. A transport register added in placement adds two credits per
-   cycle of latency.
+The result stage holds 8 entries, each for the results of one dispatch pair, and the
+dispatcher counts its credits per pair. A pick cycle with one or two snoops takes one
+credit, which returns when the pair's decisions and forwards have left the result
+buffering. With all ready inputs high, a credit taken in pick cycle p returns at the
+transfer at the end of cycle p+5 (E2 at the end of p, E6 at the end of p+4) and can be
+used again in cycle p+6. A pick in every cycle over this round trip of 6 cycles needs 6
+credits. The other 2 cover two cycles of added latency on the result path, such as a
+transport register added in placement. A core that takes fewer than two forwards a cycle
+slows the dispatcher through the credits, and the forward-heavy run records the rate
+reached.
 
 Revision B
 ----------
@@ -891,21 +1006,27 @@ equivalent to the patched RTL by equivalence check and signed off again at the s
 limits. Both revisions are delivered.
 
 Change 1 follows a revision of the L2 protocol, in which a READ_SHARED that hits an
-entry with the owner bit set clears that bit in the same update. ``filter_decode`` sets
-clear_owner for READ_SHARED, local or remote, and the bank applies it at E4. READ_SHARED
-already holds its bank for two cycles in revision A, so the pick loop is not touched.
-The clear_owner path from each ``filter_decode`` through the lane registers to every
-bank is kept through synthesis in revision A, and the base netlist is checked for it
-before freeze.
+entry with the owner bit set clears that bit in the same update. In each
+``filter_decode`` the clear_owner net is taken from its tie-low cell and driven by one
+spare AND gate, clear_owner = apply AND read_shared, so the flag is set for every
+READ_SHARED without a parity error, local or remote, and the bank applies it at E4.
+READ_SHARED already holds its bank for two cycles in revision A, so the pick loop is not
+touched.
 
 Change 2 implements CONTROL[0] SINGLE_PICK, reset 0, which limits the dispatcher to one
 snoop per cycle for debug. It uses one ``cfg_clk`` spare flop with its write-enable,
-reset and read-back gates, two ``core_clk`` spare flops as the synchronizer, and one
-gate that drives ``second_pick_permit`` low while the synchronized bit is 1. The bit
-gates the second pick at the loop's input, because gating lane 1's valid after the pick
-would still advance the order position by two and lose a snoop. The base closes the pick
-loop with at least 100 ps of setup slack for the spare gate and its wire, and a spare
-group sits inside the dispatcher.
+reset and read-back gates, two ``core_clk`` spare flops as the synchronizer, and one gate
+that takes ``second_pick_permit`` from its tie-high cell and drives it low while the
+synchronized bit is 1. The bit gates the second pick at the loop's input, because gating
+lane 1's valid after the pick would still advance the order position by two and lose a
+snoop. The base closes the pick loop with at least 100 ps of setup slack for the spare
+gate and its wire, and a spare group sits inside the dispatcher. The placed base does not
+meet this margin yet.
+
+The kept-net check (``scripts/check_kept_nets.py``) reads the synthesized netlist. It
+requires ``second_pick_permit`` to be driven by a tie-high cell and read, the clear_owner
+flag of each lane to be driven by a tie-low cell and read, and the E3 clear_owner
+register of every bank to stand and be read.
 
 .. note:: The pick loop's slack in the base and the spare cells used and left are entered
    here after the base sign-off and the respin.
