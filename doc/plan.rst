@@ -764,16 +764,17 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The core is a rectangle of 1.6:1 with the long side east-west, sized for a starting
-utilization of 62% (section "Sizes and margins"). The die is 298.08 x 187.92 um and the
-core 293.76 x 183.60 um, with a margin of 2.16 um. The clockwise ring and notification
+utilization of 62% (section "Sizes and margins"). For the netlist of run 017 in the run
+table the die is 300.24 x 190.08 um and the core 295.92 x 185.76 um, with a margin of
+2.16 um. The clockwise ring and notification
 enter on the west and leave on the east, and the counter-clockwise ones the reverse. The
 cluster ports are on the north. The register ring, clocks, resets, ``stop_id`` and scan
 are on the south, clear of the keep-out.
 
 A keep-out of 50 x 40 um on the south edge, its west side one third of the die width
 from the south-west corner, is left to one of the chip's process and thermal monitors. In
-die coordinates it spans x = 99.36 to 149.36 um and y = 0 to 40 um, snapped outwards to
-the sites. It holds no cells and no routing or grid on M1 to M5.
+die coordinates it spans x = 100.06 to 150.12 um and y = 0 to 40 um (run 017), snapped
+outwards to the sites. It holds no cells and no routing or grid on M1 to M5.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -908,22 +909,28 @@ At 4 banks the macros take 11,172 + 3,745 = 14,917 um2.
    * - cell area after placement
      - 8,875 um2
      - 002
+   * - cells after synthesis, current RTL
+     - 52,606
+     - 017
+   * - placed instances, current RTL
+     - 71,075
+     - 017
 
-The stop comes to about 49,000 synthesized cells and about 69,000 placed instances with
-scan flops, spares and timing repair, before the clock tree and routing. At 4 banks it
+The stop comes to about 53,000 synthesized cells and about 71,000 placed instances with
+scan flops, spares and timing repair, before the clock tree and routing (run 017). At 4 banks it
 would be smaller still, so 8 banks come nearest to the specification's estimate of about
 80,000 instances, and ``NUM_BANKS`` stays at 8.
 
 The floorplan sizes the core for the synthesized cells and the macros at 62% and 1.6:1,
 and snaps its sides to 2.16 um, a common step of the rows and the macro pin tracks. On
 the netlist of run 001 this gave a core of 293.76 x 183.60 um (53,934 um2), with the
-cells and macros at 61.7% (run 002 in the run table). Run 011 has the same outline at
-62.0%. Two columns of banks and a channel take 2 x 33.25 + 20 = 86.5 um on each side,
-which leaves 293.76 - 2 x 86.5 = 120.8 um in the centre for a reorder row of 8 x 8.36 =
-67 um. Two banks stacked take 168 of the 183.60 um height.
+cells and macros at 61.7% (run 002 in the run table). The netlist of run 017, with the
+receive, close and head-copy registers, gives a core of 295.92 x 185.76 um at 61.7%. Two columns of banks and a channel take 2 x 33.25 + 20 = 86.5 um on each side,
+which leaves 295.92 - 2 x 86.5 = 122.9 um in the centre for a reorder row of 8 x 8.36 =
+67 um. Two banks stacked take 168 of the 185.76 um height.
 
 The ports need 208 pins on each of the west and east edges, 390 on the north and 59 on
-the south. The north edge of 298.08 um leaves 0.76 um per pin, the least of the four.
+the south. The north edge of 300.24 um leaves 0.77 um per pin, the least of the four.
 
 Hop budget
 ~~~~~~~~~~
