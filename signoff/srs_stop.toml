@@ -1,0 +1,65 @@
+include = "signoff/srs_stop.limits.toml"
+name = "srs_stop"
+design = "design.json"
+
+# the full run reads the routed design; CI points this at the placed one for its layout checks
+[vars]
+placed_def = "build/flow/final/srs_stop.def"
+
+[files]
+synth = "build/flow/synth/srs_stop.v"
+def = "$placed_def"
+gds = "build/flow/final/srs_stop.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+# the project's budget for the ports that the specification gives none (resets, strap, scan) and
+# for every port in the shift mode; the locked entries for ring_*, cluster_* and reg_ring_* come
+# first and bind in the functional mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement; the RTL ties scan_out low"
+
+# crossings; names are the flat netlist's registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.count_enable", "registers.snapshot_request"]
+reason = "COUNT_ENABLE and the snapshot request reach core_clk through srs_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.core_acknowledge", "dispatch.init_done"]
+reason = "the snapshot acknowledge and the initialization flag reach cfg_clk through srs_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.snoops_copy", "registers.forwards_copy", "registers.parity_copy", "registers.hold_copy"]
+reason = "the core side holds the counter copy while the request is high; the shadow registers load when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["stop_id"]
+reason = "the strap is tied at the chip top and never changes while core_rst_n is high; reg_ring reads it on cfg_clk for STOP_ID and the packet match"
