@@ -1,0 +1,16 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
+001_first_synthesis,synthesis,-231,,,,,6771,48969,uncommitted RTL of 16:40 on e1c260f
+002_first_placement,placement,-137.3,-257817,1.8,,,8875,68555,uncommitted RTL of 16:40 on e1c260f
+003_ring_belt_region,placement,-241.4,-332767,2.3,,,9169,71730,uncommitted RTL of 16:45 on e1c260f
+004_spare_supplies,placement,-144.7,-143874,3.3,,,8988,69369,uncommitted RTL of 16:45 on e1c260f
+005_hop_register_region,placement,-169.0,-171147,1.2,,,8972,69119,uncommitted RTL of 17:06 on e1c260f
+006_placement,placement,-144.2,-75142,1.4,,,9002,69270,uncommitted RTL of 17:06 on e1c260f
+008_placement,placement,-117.9,-69540,-1.4,,,8877,68358,uncommitted RTL of 17:27 on e1c260f
+010_floorplan_aware_synthesis,placement,-86.7,-23618,-0.9,,,,,uncommitted RTL of 17:57 on e1c260f
+011_placement,placement,-44.9,-11480,-1.1,,,9077,69445,uncommitted RTL of 17:57 on e1c260f
+012_routing_room,placement,-112.3,-92683,-3.3,0,,8984,68253,uncommitted RTL of 18:26 on b7468e4
+013_hop_register_block,placement,-68.0,-9599,-0.9,,,8983,68474,uncommitted RTL of 19:00 on 8f241ca
+014_placement,placement,-66.0,-8776,-2.8,0,,9349,71018,uncommitted RTL of 19:24 on 8f241ca
+015_inject_head_precompute,placement,-128.4,-26858,1.4,,,10236,,RTL of 8b98e2a
+016_registered_head_copies,placement,-53.0,-9309,-3.1,,,,,RTL of d33ba72
+017_ring_lane_module,placement,-29.5,-5388,-1.7,,,9423,71075,a543c0e
