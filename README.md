@@ -13,8 +13,9 @@ decision to the response network. The same block is placed 16 times. Kit ASAP7,
 
 ## Targets and results
 
-Figures from run 017 of the run table (`runs/runs.csv`, flow of commit a543c0e) and
-from the bench at the same commit. Placement timing uses ideal clocks: the clock tree and
+Figures from run 017 of the run table (`runs/runs.csv`, flow of commit a543c0e), which
+the CI run of commit ea505e7 reproduced to the picosecond, and from the bench of that CI
+run. Placement timing uses ideal clocks: the clock tree and
 routing are not built yet, so no figure below is signed off.
 
 | target | specification | measured | source |
@@ -23,7 +24,7 @@ routing are not built yet, so no figure below is signed off.
 | pick-loop setup slack (revision A) | at least 100 ps | +62.0 ps placed | run 017 |
 | hold, fast corner | 0 ps | -1.7 ps placed, before hold repair | run 017 |
 | ring ports | 380 ps in and out | constrained at 461 ps (100 ps link allowance) | `constraints/func.sdc` |
-| throughput | at least 1980 snoops per 1000 cycles | 1995 | bench run `test=workload` |
+| throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | bench runs `test=workload`, `forward_heavy`, `bursts` |
 | window close to decision | at most 8 cycles | 7 | bench run `test=directed` |
 | instances | about 80,000 | 71,075 placed, before clock tree and routing | run 017 |
 | synthesized cells | | 52,606 (first synthesis: 48,969) | runs 017, 001 |
