@@ -1,0 +1,530 @@
+===============
+Ordering models
+===============
+
+Two Murphi models check the ordering rules of "Snoop ring stop specification" at a
+reduced size. The message model, ``model/ring_messages.m``, follows snoops, notification
+vectors and the hold and reserve bits around a ring of stops, window by window. The
+pipeline model, ``model/filter_pipeline.m``, follows one stop's dispatcher, filter banks,
+victim buffer, eviction queue and result stage cycle by cycle, together with the cores of
+its cluster. Each configuration is explored completely by rumur (Debian package
+``rumur``), which turns a model into a C verifier. ``make model`` builds and runs every
+configuration listed in the section "Runs" and fails when one of them ends otherwise than
+expected.
+
+Each model is one file whose constants select a configuration. The sizes are the
+constants at the top of the file, with the values of the specification beside them. Rule
+choices are constants too, so that a rule that the specification fixes can be switched to
+a tempting alternative and the failure shown. A configuration that must reach a scenario
+says so with a ``cover`` property, and rumur counts an unreached cover as an error.
+
+Message model
+-------------
+
+The ring is synchronous. One rule is one edge of ``core_clk`` at every stop, and its
+parameters are the cluster inputs of that cycle. Each stop has its two hop registers (a
+slot with valid, hold, reserve, source and snoop, and a notification vector), an inject
+queue, its count of injections in the window, its own count, hold and reserve for the
+window, and the ``hold_seen`` and ``reserve_seen`` of the last close. Stop 0 is the
+observed stop. In the flow-control runs it also has the reorder buffer of every source,
+the order queue and a dispatcher. A snoop is reduced to its source, the parity of its window and its index among
+the snoops that its source injected in that window. These identify it exactly once in
+every buffer it reaches.
+
+Size
+~~~~
+
+The model has 4 stops and a window of 2 cycles. With 2 stops a window would be one
+cycle, every snoop would be injected in cycle 0 and gone by the next window start, and no
+stop would ever find a slot taken, so reservation would never act. With 4 stops a snoop
+injected in cycle 1 still holds the clockwise input of the next stop at the next window
+start, two stops inject in the same cycle, and a hold raised at one stop reaches the
+others only at a later close, as at 16 stops.
+
+The rules keep their form when the window is half the ring. The clockwise copy is
+delivered to stops src+1 to src+2, the counter-clockwise copy to src-1, and the
+notification merge covers all stops after one merge each way. Every snoop counted in a
+window therefore reaches its last receiver by the close, as at full size. The injection
+limit of 1 a window stays below the window length, as at full size, so that it binds.
+The burst runs raise it to 2, so that a source can inject in both cycles of a window. The
+reorder threshold
+covers three windows of injections of one source and one snoop that enters at the edge of
+the check, 3L+1 for a limit of L a window, which gives 10 at L = 3. The order queue
+threshold counts closes, not snoops, and does not scale.
+
+.. list-table:: Scaled quantities of the message model
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - quantity
+     - specification
+     - model
+   * - stops
+     - 16
+     - 4
+   * - cycles a window
+     - 8
+     - 2
+   * - start stop of window n
+     - n mod 16
+     - n mod 4
+   * - injections a window and stop (L)
+     - 3
+     - 1, 2 in the burst runs
+   * - reorder buffer entries
+     - 67
+     - 5, 9 in some runs
+   * - hold below this many free reorder entries (3L+1)
+     - 10
+     - 4, 7 in the burst runs
+   * - order queue entries
+     - 16
+     - 5, 9 or 12 in some runs
+   * - hold below this many free order entries
+     - 4
+     - 4
+   * - inject queue entries
+     - 4
+     - 1, 2 in the burst runs
+
+The model writes a received snoop into its reorder buffer at the edge at which the slot
+passes, and the own snoop at the edge of its injection. That is one edge earlier than the
+receive registers of the specification. The specification counts a snoop in a receive
+register as occupying its buffer, so the hold condition sees the same count. The order
+entry is written at the close rather than from the close register one cycle later, which
+the specification's free count treats as taken already.
+
+Inputs and checks
+~~~~~~~~~~~~~~~~~
+
+In every cycle any set of stops can be offered a request. The runs are of two kinds.
+
+* Ordering runs. Every stop may inject. The own hold of stop 0 is a free input taken at each
+  close, and the other stops never raise hold. By symmetry of the ring this covers a
+  holding stop at every distance from a waiting one.
+* Flow-control runs. One stop injects, any of the four, chosen at the start. Stop 0
+  raises hold from its reorder buffers and order queue, and its dispatcher takes 0, 1 or
+  2 ordered snoops a cycle, never past the end of an order entry. Other injecting stops
+  could only take slots from this one, and one stop injecting in every window already
+  adds an order entry at every close, so one injecting stop gives the largest count in
+  a reorder buffer and in the order queue.
+
+.. list-table:: Checks of the message model
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - fails when
+   * - same order
+     - two stops compute a different vector V at a close, or a different ``hold_seen`` or
+       ``reserve_seen`` (the start stop is the window number at every stop)
+   * - no snoop lost or duplicated
+     - a stop receives a snoop of a source out of injection order or twice, a slot
+       reaches a stop past its last receiver, a snoop from an older window is still on
+       the ring, or the count of a source in V differs from the snoops of that source
+       and window that reached the stop by the close
+   * - ordered exactly once
+     - the dispatcher of stop 0 takes a snoop that is not in its reorder buffer
+   * - no overflow
+     - a reorder buffer of stop 0 or its order queue is full when a snoop or an entry
+       arrives
+   * - bounded waiting
+     - a stop waits from cycle 0 through a whole window in which it is allowed to inject
+       (no ``hold_seen``) more often than the bound, counted until it injects
+
+Bounded waiting also stands for the absence of deadlock in this model. A waiting stop
+injects within the bound of windows in which it may inject, and the only windows not
+counted are those in which it sees hold.
+
+Left out
+~~~~~~~~
+
+The message model has no snoop contents, parity, register ring, reset or initialization,
+and no same-line check (an inject may wait for any reason). The macro part and head
+buffers of a reorder buffer are one count. In the ordering runs only stop 0 raises hold,
+and in the flow-control runs only stop 0 has buffers.
+
+Pipeline model
+--------------
+
+The pipeline model follows one stop from the order queue and the head buffers to the
+result stage and the cores. One rule is one cluster input or one clock edge. Cluster
+inputs are a core's request into the inject queue, a remote snoop arriving in the head
+buffer of the remote source, a core dropping a line (unmarked report), a core's
+acknowledgment of a BACK_INVALIDATE (marked report) and a window close that orders the
+snoops that have arrived. At most one input is taken in a cycle, and it acts at the next
+edge. At each edge each core's forward port is ready or not, and the decision port is
+always ready.
+
+At the edge the dispatcher picks from the pre-edge state. A is the next snoop of the head
+entry, B the one after it in the same entry. The pick follows the rules of the
+specification for a free bank, the victim room, one result credit per pick cycle and
+``second_pick_permit``, and a non-urgent eviction report takes its bank only when no
+candidate wants it and the bank is not held. The bank pipeline has the dispatch
+register (E2) and the SRAM read stage (E3), and at E4 the lookup compares the set and the
+victim buffer, forwards, updates and moves a victim. A lookup with hold2 and an eviction
+hold their bank for the pick of the next cycle. The results of a dispatch pair stay in
+the result stage until the pair's decisions and forwards have left.
+
+Each core requests only a line that it does not hold, one request at a time, and may drop
+a held line at any cycle. It takes the forwards on its port in order. A BACK_INVALIDATE
+drops the copy it was sent for, and the core sends its acknowledgment at any later cycle,
+also after it has requested the line again. Copies are kept in global order: a copy
+starts with the lookup of the core's own request and ends with the lookup of a write of
+another requester or with the core's own drop. The copy that a BACK_INVALIDATE names ends
+only when the core takes it from its port.
+
+Size
+~~~~
+
+Bank 0 has one set of two ways, used by three lines, so that two lines fill the set and
+the third forces a victim. Bank 1 takes only remote snoops and its set stays empty, so
+that lookups pair across banks and bank holds meet without adding filter state. There are
+two cores, one local and one remote source, and small queues. Requests collide in this
+size: two cores and remote snoops use one set, a victim leaves the set while its holder
+still has it, a core requests its victimized line again before acknowledging it, and an
+eviction report waits behind snoops for its bank.
+
+.. list-table:: Scaled quantities of the pipeline model
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - quantity
+     - specification
+     - model
+   * - cores
+     - 4
+     - 2
+   * - banks, sets, ways
+     - 8, 256, 8
+     - 2, 1, 2 (bank 1 stays empty)
+   * - lines
+     - 2^37
+     - 3 in bank 0, any in bank 1
+   * - victim buffer entries
+     - 4
+     - 1, or 2 where noted
+   * - source stops, head buffer entries
+     - 16, 3
+     - 2, 3 (no macro part)
+   * - order queue entries
+     - 16
+     - 2
+   * - inject queue, eviction queue
+     - 4, 4
+     - 1, 2
+   * - result stage pairs
+     - 8
+     - 2
+   * - urgency of an eviction report
+     - 8th cycle at the head
+     - 8th, 2nd in one run
+
+The victim buffer is cut to one entry, so that it is full after one victim and an
+allocation waits for it. An allocation waits for a full buffer even when its set has a
+free way, because the room rule does not look at the set. With one entry a core can
+therefore never have its victimized line allocated again before its acknowledgment frees
+the entry, and the run for a late acknowledgment uses two entries.
+
+The full state of this model at these sizes is far more than rumur explores in the time
+limit. Each run therefore allows episodes of a few core requests and remote snoops. When
+everything has drained and no core holds a line, a new episode starts. A run covers every
+order and timing of the inputs within an episode.
+
+.. list-table:: Checks of the pipeline model
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - fails when
+   * - ownership
+     - a core holds a copy that neither the set nor a victim entry shows present, an
+       owned copy has no owner bit, a write snoop of another requester is not forwarded
+       to a core that holds the line, or a read snoop is not forwarded to the core that
+       owns it
+   * - global order
+     - the dispatcher picks a snoop out of its order position, or a lookup reaches E4
+       out of order (each ordered snoop carries its position)
+   * - no snoop lost or duplicated
+     - the order positions of the lookups leave a gap or repeat one
+   * - victim buffer
+     - a victim finds no free entry at E4
+   * - result stage
+     - a pair arrives at a full result stage, or a forward waits at a port without
+       its pair in the result stage
+   * - single-port banks
+     - a bank is read at E3 at the edge at which it is written at E4
+   * - eviction urgency
+     - an urgent report is not issued in its first or second urgent cycle
+   * - no deadlock
+     - a state is reached in which work is left and only the clock edge is enabled,
+       and it leaves the state unchanged (rumur's deadlock check)
+
+Left out
+~~~~~~~~
+
+The pipeline model has no macro part in the reorder buffers, no dispatcher load stage and
+hence no rule against issuing an eviction in a load cycle, and no E5 or E6 stage. The
+decision port never stalls. There are no tags, no other sets, no local READ_ONCE or
+UPGRADE (UPGRADE takes the flags of READ_UNIQUE), no revision B changes and no
+initialization. Parity errors and remote READ_SHARED take part in one run only. Within an
+episode the number of requests is bounded, so longer sequences are checked only as
+sequences of episodes.
+
+Runs
+----
+
+All runs below were made with ``make model``, which takes each configuration of the
+table, builds its verifier with ``rumur --threads 4 --pack-state off`` and
+``cc -O2 -mcx16 -pthread``, and runs it under a limit of 300 s. The states, rules fired
+and times are as the verifiers printed them. The whole target took 19 minutes, most of it
+in building the verifiers. Every run ended as expected.
+
+.. list-table:: Message model runs
+   :header-rows: 1
+   :widths: 26 40 14 10 10
+
+   * - run
+     - configuration
+     - result
+     - states, rules fired
+     - time
+   * - ``ring_order``
+     - ordering run, bound of 1 window
+     - no error
+     - 394,784, 4,443,568
+     - 59 s
+   * - ``ring_order_bound``
+     - bound of 0 windows
+     - waiting stop passed the bound
+     - 5,608, 12,968
+     - 0 s
+   * - ``ring_rob``
+     - flow control, reorder hold below 4 free, order queue of 9
+     - no error
+     - 12,368, 38,412
+     - 1 s
+   * - ``ring_rob_less``
+     - reorder hold below 3 free
+     - reorder buffer overflow
+     - 7,444, 18,389
+     - 0 s
+   * - ``ring_order_queue``
+     - flow control, order hold below 4 free, reorder buffers of 9
+     - no error
+     - 18,560, 58,224
+     - 0 s
+   * - ``ring_order_queue_less``
+     - order hold below 3 free
+     - order queue overflow
+     - 7,386, 17,747
+     - 0 s
+   * - ``ring_burst``
+     - flow control, L = 2, reorder hold below 7 free
+     - no error
+     - 281,572, 1,061,372
+     - 17 s
+   * - ``ring_burst_less``
+     - L = 2, hold below 6 free
+     - reorder buffer overflow
+     - 51,426, 146,266
+     - 3 s
+   * - ``ring_burst_late_hold``
+     - L = 2, hold below 7 free, condition one cycle late
+     - reorder buffer overflow
+     - 51,897, 158,510
+     - 3 s
+   * - ``ring_burst_late_hold_more``
+     - L = 2, hold below 8 free, condition one cycle late
+     - no error
+     - 102,948, 377,040
+     - 6 s
+   * - ``ring_every_cycle_seen``
+     - own hold and reserve taken in every cycle
+     - stops computed different ``reserve_seen``
+     - 1,368, 1,688
+     - 0 s
+   * - ``ring_every_cycle_starve``
+     - own hold and reserve taken in every cycle, bound of 3 windows
+     - waiting stop passed the bound
+     - 615,476, 5,765,200
+     - 72 s
+
+.. list-table:: Pipeline model runs
+   :header-rows: 1
+   :widths: 26 40 14 10 10
+
+   * - run
+     - configuration
+     - result
+     - states, rules fired
+     - time
+   * - ``filter_victim_wait``
+     - 1 victim entry, 4 requests an episode
+     - no error
+     - 1,953,324, 9,063,412
+     - 51 s
+   * - ``filter_late_ack``
+     - 2 victim entries, 4 requests an episode
+     - no error
+     - 2,557,146, 11,821,306
+     - 67 s
+   * - ``filter_remote_reads``
+     - 3 requests and 1 remote snoop of any kind an episode
+     - no error
+     - 4,601,310, 21,429,058
+     - 122 s
+   * - ``filter_pipeline``
+     - 2 requests and 3 remote READ_UNIQUE or READ_ONCE an episode
+     - no error
+     - 4,376,187, 20,660,064
+     - 126 s
+   * - ``filter_urgent``
+     - as ``filter_pipeline``, urgent in the 2nd cycle at the head
+     - no error
+     - 4,549,373, 21,466,788
+     - 122 s
+   * - ``filter_marked_touches_set``
+     - a marked report also clears the set
+     - presence check fails
+     - 351,128, 1,346,854
+     - 8 s
+   * - ``filter_no_victim_room_check``
+     - no victim room rule
+     - victim buffer overflow
+     - 150,244, 577,047
+     - 2 s
+   * - ``filter_no_same_line_check``
+     - as ``filter_pipeline`` without the same-line check
+     - presence check fails
+     - 661,713, 2,397,013
+     - 14 s
+   * - ``filter_ack_keeps_victim``
+     - a marked report does not free its entry
+     - deadlock
+     - 68,001, 238,941
+     - 1 s
+   * - ``filter_early_credit``
+     - a pair's credit returns with its decisions, before its forwards
+     - forward outside the result stage
+     - 6,406, 20,203
+     - 0 s
+
+The covers reached in the passing runs are an allocation waiting for victim room
+(``filter_victim_wait``), a marked acknowledgment applied while its core holds the line
+again in the set (``filter_late_ack``), a lookup that finds its line only in the victim
+buffer (both), two snoops dispatched in one cycle (``filter_pipeline``,
+``filter_urgent``), an inject held by the same-line check and an order walk that starts
+at the remote source (``filter_pipeline``), and an urgent report (``filter_urgent``). With
+urgency in the 8th cycle no episode of ``filter_pipeline`` keeps bank 0 taken for 8
+cycles, so urgency is checked at 2 cycles only.
+
+Rules the models rely on
+------------------------
+
+Writing the models fixed the following rules. Each is given as the specification must
+state it. Rules 1, 4, 6 and 9 are in "Snoop ring stop specification" already and the
+runs confirm them. Rules 7 and 8 state existing rules more precisely, and rules 2, 3 and
+5 are additions.
+
+1. The own count, own hold and own reserve of a stop for window n are registered at the
+   close of window n-1 and stay constant through window n. With values taken in every
+   cycle a hold or reserve raised during a window reaches only part of the ring by the
+   close, stops disagree on ``hold_seen`` and ``reserve_seen``, and a stop can wait
+   without bound (scenarios 4 and 5).
+2. The hold condition checked in cycle 7 counts every snoop written into a reorder buffer
+   at the edge of that check, those in the receive registers and the own snoop of that
+   cycle included, with no further register stage. A condition one cycle older needs a
+   reorder threshold of 11 instead of 10 (``ring_burst_late_hold``). This matters only
+   where the reorder part of hold can act (rule 3). The order queue changes at closes
+   and pops only, so a late count of it errs on the safe side.
+3. The order queue's hold bounds every reorder buffer to 16 x 3 + 6 = 54 entries (the
+   snoops of 16 queued entries and of the two windows not yet closed), below the 58 at
+   which the reorder part of hold rises. At 16 stops that part therefore never acts and
+   remains a guard, and its cover point in the testbench stays unreached. Its threshold
+   of 10 is the least that works when the order queue does not act first
+   (``ring_rob``, ``ring_rob_less``).
+4. An allocating lookup goes only when its bank's victim buffer has a free entry beyond
+   the allocating lookups already picked for the bank and not yet past E4.
+5. Rule 4 does not look at the set, so an allocation waits for a full victim buffer even
+   when its set has a free way. A core can have a victimized line allocated again before
+   its acknowledgment only while the bank has a second free entry.
+6. A marked report from core c clears bit c of the lowest-numbered victim entry that holds
+   the line and has bit c set, and never touches the set. An unmarked report never
+   touches the victim buffer.
+7. The same-line check holds the inject queue head while any queued report, unmarked or
+   marked, has its core and line. A non-urgent report yields its bank to snoops, so without
+   the check a core's new request for a line can reach the bank before its own report of
+   dropping it (scenario 8).
+8. An urgent report is issued at the latest in the cycle after it turns urgent, the one
+   cycle covering a bank still held by the lookup picked in the cycle before. A report
+   therefore takes its bank at the latest in its 9th cycle at the head.
+9. A pick cycle takes one result credit, which returns only when the pair's decisions and
+   all its forwards, BACK_INVALIDATEs included, have left the result stage.
+
+Counterexamples
+---------------
+
+Each scenario below was found by one of the runs. It is given at full size where the
+testbench can replay it, with the outcome expected under the rules of the specification.
+
+1. Reorder threshold one less (``ring_rob_less``). At 4 stops the stop opposite stop 0
+   injects one snoop in every window, late in the window, while the dispatcher of stop 0
+   takes nothing. With hold below 3 free the sixth snoop finds its buffer of 5 full. At
+   16 stops the order queue holds first (rule 3), so the testbench cannot reach this case.
+2. Order threshold one less (``ring_order_queue_less``). One stop injects one snoop in
+   every window while one core of stop 0 holds its ready low, so that the dispatcher
+   soon stops. Expected: hold rises once 13 entries are queued, the queue holds at most
+   16 entries, and no window is lost. With hold below 3 free the 17th entry would find
+   the queue full.
+3. Late hold condition (``ring_burst_late_hold``). As scenario 1 with the stop opposite
+   stop 0 injecting in both cycles of every window. A hold condition formed one cycle
+   late lets one more snoop arrive after the last check that saw no hold, and the
+   buffer overflows at the threshold 3L+1. Like scenario 1 it cannot be reached at 16
+   stops.
+4. Disagreeing ``reserve_seen`` (``ring_every_cycle_seen``). Stop k fails to inject in
+   cycle 0 of window n because its clockwise input holds a snoop injected in cycle 7 of
+   window n-1. With its reserve taken in that cycle and merged from then on, it reaches
+   stops k-7 to k+7 by the close of n and stop k+8 computes ``reserve_seen`` = 0. Expected
+   under rule 1: every stop sees the reserve at the close of n+1, only cycle-0 injections
+   happen in window n+2, and stop k injects in cycle 0 of window n+3 at the latest.
+5. Waiting without bound (``ring_every_cycle_starve``). Stop k waits, and its clockwise
+   neighbour k-1 injects in the last cycle of every window in which no reserve restricts
+   it, so that its snoop holds the clockwise input of stop k at the next window start.
+   The hold condition of stop k is true only in cycle 7 of two windows out of every
+   three. With own values taken in every cycle, stop k sees its own hold at those closes
+   while stop k-1 does not, stop k drops its reservation in the held windows, and stop k-1
+   blocks it again at the start of every allowed window. Expected under rule 1: the hold
+   of stop k is seen by every stop at the same closes, no stop injects in a held window,
+   and stop k injects in cycle 0 of the first allowed window that follows a held one.
+6. Marked report applied to the set (``filter_marked_touches_set``). Core 1 takes line A
+   with READ_UNIQUE and core 0 takes B with READ_SHARED, filling two ways of a set. Core
+   0's READ_UNIQUE of C evicts A into the victim buffer and sends a BACK_INVALIDATE to
+   core 1. Core 0 drops B, so a way is free. Core 1 takes the BACK_INVALIDATE, requests A
+   with READ_SHARED before acknowledging, and A is allocated into the free way. Then core
+   1 acknowledges. Expected: the acknowledgment frees the victim entry, the set keeps
+   core 1 present for A, and a following READ_UNIQUE of A from another stop is forwarded
+   to core 1. At full size the set must first be filled with 8 lines.
+7. Allocation without victim room (``filter_no_victim_room_check``). A set is full, its
+   bank's victim buffer is full with entries whose holders have not acknowledged, and
+   another allocating miss in the same set arrives. Expected: the allocation waits until
+   an acknowledgment frees an entry, and the snoops behind it wait with it.
+8. New request before the report (``filter_no_same_line_check``). Core 1 holds X in bank
+   b. Two remote READ_UNIQUE for other lines of bank b are ordered, so that the bank is
+   held for four cycles. Core 1 drops X while they are picked, and its report waits
+   because snoops take the bank first. Core 1 requests X with READ_UNIQUE at once.
+   Expected: the request stays in the inject queue until the report has been issued, the
+   report clears core 1 before the new lookup, and afterwards X is present at core 1
+   with the owner bit set. Without the check the new lookup comes first and the late
+   report clears core 1's new presence.
+9. Acknowledgment that frees nothing (``filter_ack_keeps_victim``). A set is full, one
+   victim waits in a victim buffer of one entry, and an allocation to the same bank waits
+   for room. Expected: the holder's acknowledgment frees the entry and the allocation
+   goes in the cycles that follow. If the acknowledgment left the entry in place, the
+   allocation and everything ordered after it would wait for ever.
+10. Credit returned before the forwards (``filter_early_credit``). Core 1 and core 0 hold
+    X. Core 1 drops X and requests it with WRITE_UNIQUE, which is forwarded to core 0
+    while core 0 holds its forward port's ready low. Expected: the pair's credit stays
+    taken until core 0 has taken the forward, and the dispatcher stops when all credits
+    are taken. If the credit returned with the decision, forwards of pairs that have left
+    the result stage would outgrow its storage.
