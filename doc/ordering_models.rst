@@ -277,8 +277,10 @@ Runs
 All runs below were made with ``make model``, which takes each configuration of the
 table, builds its verifier with ``rumur --threads 4 --pack-state off`` and
 ``cc -O2 -mcx16 -pthread``, and runs it under a limit of 300 s. The states, rules fired
-and times are as the verifiers printed them. The whole target took 19 minutes, most of it
-in building the verifiers. Every run ended as expected.
+and times are as the verifiers printed them. The whole target took 18 minutes, of
+which the verifiers ran 11, and every run ended as expected. A run that ends at
+an error stops where its threads first meet one, so its counts change from one run to the
+next. The counts of a run without error do not.
 
 .. list-table:: Message model runs
    :header-rows: 1
@@ -297,27 +299,27 @@ in building the verifiers. Every run ended as expected.
    * - ``ring_order_bound``
      - bound of 0 windows
      - waiting stop passed the bound
-     - 5,608, 12,968
+     - 6,048, 11,872
      - 0 s
    * - ``ring_rob``
      - flow control, reorder hold below 4 free, order queue of 9
      - no error
      - 12,368, 38,412
-     - 1 s
+     - 0 s
    * - ``ring_rob_less``
      - reorder hold below 3 free
      - reorder buffer overflow
-     - 7,444, 18,389
+     - 6,890, 16,405
      - 0 s
    * - ``ring_order_queue``
      - flow control, order hold below 4 free, reorder buffers of 9
      - no error
      - 18,560, 58,224
-     - 0 s
+     - 1 s
    * - ``ring_order_queue_less``
      - order hold below 3 free
      - order queue overflow
-     - 7,386, 17,747
+     - 7,428, 17,932
      - 0 s
    * - ``ring_burst``
      - flow control, L = 2, reorder hold below 7 free
@@ -327,13 +329,13 @@ in building the verifiers. Every run ended as expected.
    * - ``ring_burst_less``
      - L = 2, hold below 6 free
      - reorder buffer overflow
-     - 51,426, 146,266
-     - 3 s
+     - 54,637, 156,450
+     - 2 s
    * - ``ring_burst_late_hold``
      - L = 2, hold below 7 free, condition one cycle late
      - reorder buffer overflow
-     - 51,897, 158,510
-     - 3 s
+     - 52,452, 161,288
+     - 2 s
    * - ``ring_burst_late_hold_more``
      - L = 2, hold below 8 free, condition one cycle late
      - no error
@@ -342,13 +344,13 @@ in building the verifiers. Every run ended as expected.
    * - ``ring_every_cycle_seen``
      - own hold and reserve taken in every cycle
      - stops computed different ``reserve_seen``
-     - 1,368, 1,688
+     - 1,528, 2,208
      - 0 s
    * - ``ring_every_cycle_starve``
      - own hold and reserve taken in every cycle, bound of 3 windows
      - waiting stop passed the bound
-     - 615,476, 5,765,200
-     - 72 s
+     - 609,360, 5,816,582
+     - 70 s
 
 .. list-table:: Pipeline model runs
    :header-rows: 1
@@ -363,12 +365,12 @@ in building the verifiers. Every run ended as expected.
      - 1 victim entry, 4 requests an episode
      - no error
      - 1,953,324, 9,063,412
-     - 51 s
+     - 49 s
    * - ``filter_late_ack``
      - 2 victim entries, 4 requests an episode
      - no error
      - 2,557,146, 11,821,306
-     - 67 s
+     - 62 s
    * - ``filter_remote_reads``
      - 3 requests and 1 remote snoop of any kind an episode
      - no error
@@ -378,36 +380,36 @@ in building the verifiers. Every run ended as expected.
      - 2 requests and 3 remote READ_UNIQUE or READ_ONCE an episode
      - no error
      - 4,376,187, 20,660,064
-     - 126 s
+     - 120 s
    * - ``filter_urgent``
      - as ``filter_pipeline``, urgent in the 2nd cycle at the head
      - no error
      - 4,549,373, 21,466,788
-     - 122 s
+     - 124 s
    * - ``filter_marked_touches_set``
      - a marked report also clears the set
      - presence check fails
-     - 351,128, 1,346,854
-     - 8 s
+     - 255,128, 1,004,756
+     - 5 s
    * - ``filter_no_victim_room_check``
      - no victim room rule
      - victim buffer overflow
-     - 150,244, 577,047
-     - 2 s
+     - 217,154, 844,538
+     - 5 s
    * - ``filter_no_same_line_check``
      - as ``filter_pipeline`` without the same-line check
      - presence check fails
-     - 661,713, 2,397,013
-     - 14 s
+     - 345,250, 1,325,532
+     - 8 s
    * - ``filter_ack_keeps_victim``
      - a marked report does not free its entry
      - deadlock
-     - 68,001, 238,941
-     - 1 s
+     - 163,651, 633,465
+     - 3 s
    * - ``filter_early_credit``
      - a pair's credit returns with its decisions, before its forwards
      - forward outside the result stage
-     - 6,406, 20,203
+     - 753, 2,279
      - 0 s
 
 The covers reached in the passing runs are an allocation waiting for victim room

@@ -8,11 +8,11 @@ const
   ORDER_ENTRIES: 2;         -- 16
   EVICT_QUEUE: 2;           -- 4
   URGENT_WAIT: 8;           -- 8
-  RESULT_PAIRS: 2;           -- 8
+  RESULT_PAIRS: 2;          -- 8
   LIVE_MAX: 3;
   ACKS_OWED_MAX: 2;
-  REQUESTS: 4;
-  REMOTE_SNOOPS: 0;
+  REQUESTS: 4;              -- an episode
+  REMOTE_SNOOPS: 0;         -- an episode
 
   -- rule choices
   MARKED_TOUCHES_SET: false;
