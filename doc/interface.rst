@@ -551,9 +551,9 @@ Requests that meet
    * - an eviction and the dispatcher on one bank
      - A non-urgent eviction is issued only when its bank is not busy, neither
        candidate snoop of the pick wants that bank and the dispatcher is not loading an
-       order entry. It holds the bank's issue slot for two cycles. From its 8th cycle at
-       the head of the queue it is urgent and closes its bank to snoops until it is
-       issued. A report is applied within 48 cycles of its acceptance. For an unmarked report and a snoop of another core for the same line
+       order entry. It holds the bank's issue slot for two cycles. Counting its cycles
+       at the head of the queue from 0, from cycle 8 it is urgent and closes its bank to
+       snoops until it is issued, at the latest in cycle 9. A report is applied within 48 cycles of its acceptance. For an unmarked report and a snoop of another core for the same line
        dispatched in that interval, the order is free, and the decision may show the
        reporting core present or not.
    * - a parity error

@@ -216,9 +216,13 @@ eviction report waits behind snoops for its bank.
    * - result stage pairs
      - 8
      - 2
-   * - urgency of an eviction report
-     - 8th cycle at the head
-     - 8th, 2nd in one run
+   * - urgent from this cycle at the head, numbered from 0
+     - 8
+     - 7, 1 in one run
+
+A report turns urgent one cycle earlier in the model than in the specification. The
+urgency check counts cycles from the first urgent cycle only, so it does not depend on
+the length of the wait.
 
 The victim buffer is cut to one entry, so that it is full after one victim and an
 allocation waits for it. An allocation waits for a full buffer even when its set has a
@@ -382,7 +386,7 @@ next. The counts of a run without error do not.
      - 4,376,187, 20,660,064
      - 120 s
    * - ``filter_urgent``
-     - as ``filter_pipeline``, urgent in the 2nd cycle at the head
+     - as ``filter_pipeline``, urgent from cycle 1 at the head
      - no error
      - 4,549,373, 21,466,788
      - 124 s
@@ -418,16 +422,15 @@ again in the set (``filter_late_ack``), a lookup that finds its line only in the
 buffer (both), two snoops dispatched in one cycle (``filter_pipeline``,
 ``filter_urgent``), an inject held by the same-line check and an order walk that starts
 at the remote source (``filter_pipeline``), and an urgent report (``filter_urgent``). With
-urgency in the 8th cycle no episode of ``filter_pipeline`` keeps bank 0 taken for 8
-cycles, so urgency is checked at 2 cycles only.
+urgency from cycle 7 no episode of ``filter_pipeline`` keeps bank 0 taken for 8 cycles,
+so urgency is checked from cycle 1 only.
 
 Rules the models rely on
 ------------------------
 
-Writing the models fixed the following rules. Each is given as the specification must
-state it. Rules 1, 4, 6 and 9 are in "Snoop ring stop specification" already and the
-runs confirm them. Rules 7 and 8 state existing rules more precisely, and rules 2, 3 and
-5 are additions.
+Writing the models fixed the following rules, and "Snoop ring stop specification" states
+each of them. Rules 1, 4, 6 and 9 were in it before the models, and the runs confirm
+them. Rules 2, 3 and 5 and the precise forms of rules 7 and 8 came from the models.
 
 1. The own count, own hold and own reserve of a stop for window n are registered at the
    close of window n-1 and stay constant through window n. With values taken in every
@@ -435,16 +438,16 @@ runs confirm them. Rules 7 and 8 state existing rules more precisely, and rules 
    close, stops disagree on ``hold_seen`` and ``reserve_seen``, and a stop can wait
    without bound (scenarios 4 and 5).
 2. The hold condition checked in cycle 7 counts every snoop written into a reorder buffer
-   at the edge of that check, those in the receive registers and the own snoop of that
-   cycle included, with no further register stage. A condition one cycle older needs a
+   at the close, those in the receive registers and the own snoop injected in cycle 6
+   included, with no further register stage. A condition one cycle older needs a
    reorder threshold of 11 instead of 10 (``ring_burst_late_hold``). This matters only
    where the reorder part of hold can act (rule 3). The order queue changes at closes
    and pops only, so a late count of it errs on the safe side.
 3. The order queue's hold bounds every reorder buffer to 16 x 3 + 6 = 54 entries (the
-   snoops of 16 queued entries and of the two windows not yet closed), below the 58 at
-   which the reorder part of hold rises. At 16 stops that part therefore never acts and
-   remains a guard, and its cover point in the testbench stays unreached. Its threshold
-   of 10 is the least that works when the order queue does not act first
+   snoops of 16 queued entries and of the two windows whose entries are not yet appended),
+   below the 58 at which the reorder part of hold rises. At 16 stops that part therefore
+   never acts and remains a guard, and no traffic that follows the ring's rules can reach
+   it. Its threshold of 10 is the least that works when the order queue does not act first
    (``ring_rob``, ``ring_rob_less``).
 4. An allocating lookup goes only when its bank's victim buffer has a free entry beyond
    the allocating lookups already picked for the bank and not yet past E4.
@@ -460,7 +463,8 @@ runs confirm them. Rules 7 and 8 state existing rules more precisely, and rules 
    dropping it (scenario 8).
 8. An urgent report is issued at the latest in the cycle after it turns urgent, the one
    cycle covering a bank still held by the lookup picked in the cycle before. A report
-   therefore takes its bank at the latest in its 9th cycle at the head.
+   therefore takes its bank at the latest in its cycle 9 at the head, with its cycles
+   there numbered from 0.
 9. A pick cycle takes one result credit, which returns only when the pair's decisions and
    all its forwards, BACK_INVALIDATEs included, have left the result stage.
 

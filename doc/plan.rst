@@ -275,21 +275,25 @@ fewer than 4 free entries of its 16. ``own_hold`` for window n+1 is the hold con
 cycle 7 of window n. A reorder buffer forms its part of the condition from registered
 state only: its count, a pending macro read and a pending write. A snoop in a receive
 register and the own snoop registered after its injection are pending writes, so each
-counts as occupying its source's buffer. The free count of the order queue treats an
-entry in the close register as taken. The close register is always empty in cycle 7, so
-the count made in that cycle is the free count before the close. A close that saw
-``hold_seen`` stops all injection in the next window. The append after a close must always
-find room in the order queue, because a lost window would leave this stop in an order
-that the other 15 do not share.
+counts as occupying its source's buffer. In cycle 7 the condition therefore counts every
+snoop that the close writes into a reorder buffer, from both receive registers and the own
+snoop injected in cycle 6, and it is taken at the close with no further register. The free
+count of the order queue treats an entry in the close register as taken. The close
+register is always empty in cycle 7, so the count made in that cycle is the free count
+before the close. A close that saw ``hold_seen`` stops all injection in the next window.
+The append after a close must always find room in the order queue, because a lost window
+would leave this stop in an order that the other 15 do not share.
 
-The threshold of 10 of 67 covers what a buffer can still receive after the last check
-that found no hold, in cycle 7 of window m-1. The next check, in cycle 7 of window m, sets
+The threshold of 10 of 67 covers what a buffer can still receive after the last check that
+found no hold, in cycle 7 of window m-1. The next check, in cycle 7 of window m, sets
 ``own_hold`` for window m+1, all stops see it at the close of m+1, and nothing is injected
 in m+2. Until then a source can still deliver its snoops of window m-1 that are in flight
 and those of windows m and m+1. That is three windows at three a window, 9 snoops, and one
 more can enter the receive register at the edge at which the check is made, 10 in all. A
 buffer that saw 10 or more free entries therefore takes all snoops that follow, even when
-the dispatcher takes none.
+the dispatcher takes none. This count relies on the check including the writes at its own
+edge. A condition registered one cycle later lets one more snoop arrive after the last
+check that found no hold and needs a threshold of 11.
 
 The threshold of 4 of 16 covers the closes that still append an entry after the order
 queue is seen with fewer than 4 free. If the check in cycle 7 of window m finds the
@@ -298,6 +302,15 @@ m+2 appends one for window m+1, the last window with injection. The close of m+3
 zero. Three entries fit in the 3 free entries that raised the hold. If the queue had 4
 free at the check of window m-1, the append after the close of m-1 leaves 3 and the same
 count applies from window m.
+
+At 16 stops the order queue's part of the condition always acts first. A reorder buffer
+holds only snoops of the windows whose entries are in the order queue, at most 3 for each
+of the 16 entries, and of the two windows whose entries are not yet appended, so it never
+holds more than 16 x 3 + 6 = 54 entries. Its part of the condition rises only at 58 (fewer
+than 10 free of 67), so it never raises hold and stays in the design as a guard. No
+traffic that follows the ring's rules reaches it, and its coverage stays empty. The
+threshold of 10 is still the least that works when the order queue does not act first, as
+in the reduced ring of the message model.
 
 The Murphi message model in "Ordering models" covers injection, reservation,
 notification, order and hold.
@@ -351,7 +364,11 @@ credits").
 An allocating lookup may go when its bank has at least two free victim buffer entries, or
 one free entry and no allocating lookup was picked for that bank two or three cycles
 earlier. This keeps a free entry for the lookup at E4 whatever the lookups already in
-flight to that bank do.
+flight to that bank do. The rule is conservative, because it does not look at the set. An
+allocation waits for a full victim buffer even when its set has a free way and would move
+no victim, which costs rate but not correctness. A core's new request for a line that was
+victimized from it can therefore be allocated before its acknowledgment only while another
+entry of the bank's victim buffer is free.
 
 ``second_pick_permit`` is one net at the input of the pick loop, used once, in the term
 of the second pick. Revision A drives it from a tie-high cell instantiated through
@@ -368,14 +385,16 @@ next cycle they select one of the three states, so the picks drive only a few fl
 bank, hold2 and alloc of the candidates are looked up from the head entries by one-hot
 selects on the candidates' stops.
 
-The dispatcher issues the head of the eviction queue to its bank. A non-urgent eviction
-is issued only when its bank is not busy and neither candidate wants that bank, and not
-in a cycle in which the dispatcher loads an entry. An eviction becomes urgent when it has
-waited 8 cycles at the head of the queue, counted from the edge at which it became the
-head, and from exactly its 8th cycle there its bank is closed to snoops until it is
-issued. An unmarked eviction uses its bank for two cycles, a read and a write of the set.
-A marked eviction takes its bank's issue slot for two cycles as well but makes no SRAM
-access.
+The dispatcher issues the head of the eviction queue to its bank. A non-urgent eviction is
+issued only when its bank is not busy and neither candidate wants that bank, and not in a
+cycle in which the dispatcher loads an entry. An eviction becomes urgent when it has
+waited 8 cycles at the head of the queue. Its cycles at the head are numbered from 0,
+starting with the cycle after the edge at which it became the head, and from exactly its
+cycle 8 its bank is closed to snoops until it is issued. An urgent eviction is issued in
+cycle 8, or in cycle 9 when a lookup picked in cycle 7 still holds the bank, so it takes
+its bank at the latest in its cycle 9 at the head. An unmarked eviction uses its bank for
+two cycles, a read and a write of the set. A marked eviction takes its bank's issue slot
+for two cycles as well but makes no SRAM access.
 
 The dispatch register (E2) holds, for each lane, the valid bit, the snoop and its bank.
 
@@ -527,13 +546,13 @@ dropped the line on its own.
 * An unmarked report from core c applies clear_presence(c) to the line in the set and
   changes nothing on a miss. It never touches the victim buffer.
 
-A marked report therefore cannot clear the presence of a newer entry for the same line.
-An eviction is applied two cycles after it is issued, and a report accepted at edge t is
+A marked report therefore cannot clear the presence of a newer entry for the same line. An
+eviction is applied two cycles after it is issued, and a report accepted at edge t is
 applied within 48 cycles. It waits behind at most three other reports, each report takes
-its bank at the latest 8 cycles after reaching the head of the queue, once an earlier use
-of that bank has ended, and the update follows two cycles after issue. The order between
-an unmarked report and a snoop of another core for the same line that is dispatched within
-these 48 cycles is free, and the decision may reflect either order.
+its bank at the latest in its cycle 9 at the head of the queue (section "Dispatcher"), and
+the update follows two cycles after issue. The order between an unmarked report and a
+snoop of another core for the same line that is dispatched within these 48 cycles is free,
+and the decision may reflect either order.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -556,12 +575,12 @@ Cluster ports
 
 ``cluster_in`` holds an inject queue of 4 snoops and an eviction queue of 4 reports. Each
 port is ready when its queue has room, initialization is done and the core domain is out
-of reset. The inject queue head is not injected while the eviction queue holds a report
-whose core and line equal the requester core (bits 46:45) and the line of the snoop. The
-check compares every queued snoop with every queued report, and the result of the head is
-taken. Once issued to its bank, such a report is applied two cycles later, long before
-the snoop can reach a bank. A later request from the same core for the line therefore
-finds the eviction applied.
+of reset. The inject queue head is not injected while the eviction queue holds a report,
+marked or unmarked, whose core and line equal the requester core (bits 46:45) and the line
+of the snoop. The check compares every queued snoop with every queued report, and the
+result of the head is taken. Once issued to its bank, such a report is applied two cycles
+later, long before the snoop can reach a bank. A later request from the same core for the
+line therefore finds the eviction applied.
 
 ``cluster_out`` takes the registered results of both lanes, keeps them in global order
 and drives the decision port and the four forward ports. One transfer on the decision
