@@ -58,3 +58,7 @@ TOOL_COMMANDS = $(SIM) $(SYNTH) $(PNR) $(EQUIV)
 
 # one bench run in the simulator: the top module follows
 SIM_BENCH = $(SIM) sim --timescale 1ns/1ps --top-module
+
+# gate-level runs in the simulator: the cell models' timing paths and checks are left out,
+# so a netlist runs in zero delay from unknown flop states
+SIM_NETLIST_FLAGS = -nospecify
