@@ -64,15 +64,21 @@ module cluster_in (
         inject_value <= cluster_inject_data;
       end
 
+      // the gate opens on any push or for an entry that can shift, and the issue selects the
+      // data, so that the dispatcher's late issue decision never reaches a gate enable
       srs_clock_gate evict_gate (
         .clk         (clk),
-        .enable      (evict_here[g] || (evict_issue && evict_shifted[g])),
+        .enable      (evict_push || (g < 3 && evict_used[(g+1)%4])),
         .test_enable (scan_en),
         .gated_clk   (evict_clk)
       );
 
       always @(posedge evict_clk) begin
-        evict_value <= evict_here[g] ? cluster_evict_data : evict_all[40*(g+1) +: 40];
+        if (evict_here[g]) begin
+          evict_value <= cluster_evict_data;
+        end else if (evict_issue) begin
+          evict_value <= evict_all[40*(g+1) +: 40];
+        end
       end
 
       assign inject_all[64*g +: 64] = inject_value;
@@ -107,7 +113,7 @@ module cluster_in (
 
   srs_clock_gate copy_gate (
     .clk         (clk),
-    .enable      (inject_base != 3'd0),
+    .enable      (inject_count != 3'd0 || cluster_inject_valid),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );

@@ -114,7 +114,7 @@ module reorder_buffer #(
 
       srs_clock_gate gate (
         .clk         (clk),
-        .enable      (pop_count != 2'd0 || (empty && (read_pending || write_valid))),
+        .enable      (!empty || read_pending || write_valid),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
