@@ -28,13 +28,14 @@ set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
 # core_clk: ring slots and notification
-# 461 ps is tighter than the specification's 380 ps: each half of a hop keeps (822 - 100) / 2 = 361 ps,
-# leaving 100 ps for the link wire and the clock skew between two stops
+# both are tighter than the specification's 380 ps. The input half of a hop keeps 822 - 411 = 411 ps
+# for its logic, the output half 822 - 511 = 311 ps for the wire from the hop register, and 100 ps
+# are left for the link wire and the clock skew between two stops
 set ring_inputs [get_ports {ring_cw_slot_in* ring_ccw_slot_in* ring_cw_notify_in* ring_ccw_notify_in*}]
 set ring_outputs [get_ports {ring_cw_slot_out* ring_ccw_slot_out* ring_cw_notify_out* ring_ccw_notify_out*}]
-set_input_delay {*}$core -max 461 $ring_inputs
+set_input_delay {*}$core -max 411 $ring_inputs
 set_input_delay {*}$core -min 0 $ring_inputs
-set_output_delay {*}$core -max 461 $ring_outputs
+set_output_delay {*}$core -max 511 $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 
 # core_clk: cluster ports
@@ -66,6 +67,15 @@ set_input_delay {*}$cfg -max 2500 $reg_inputs
 set_input_delay {*}$cfg -min 0 $reg_inputs
 set_output_delay {*}$cfg -max 2500 $reg_outputs
 set_output_delay {*}$cfg -min 0 $reg_outputs
+
+# cfg_clk: strap
+# the register ring reads the strap on cfg_clk as well, so it gets a budget on each clock. Each
+# budget holds only for its own clock's registers, since the strap is static and never crosses
+set strap [get_ports stop_id*]
+set_input_delay {*}$cfg -max 2500 -add_delay $strap
+set_input_delay {*}$cfg -min 0 -add_delay $strap
+set_false_path -from [get_clocks core_clk] -through $strap -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -through $strap -to [get_clocks core_clk]
 
 # cfg_clk: reset
 set_input_delay {*}$cfg -max 2500 [get_ports cfg_rst_n]

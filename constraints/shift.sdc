@@ -40,9 +40,9 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # core_clk: functional ports, as in the functional mode
 set ring_inputs [get_ports {ring_cw_slot_in* ring_ccw_slot_in* ring_cw_notify_in* ring_ccw_notify_in*}]
 set ring_outputs [get_ports {ring_cw_slot_out* ring_ccw_slot_out* ring_cw_notify_out* ring_ccw_notify_out*}]
-set_input_delay {*}$core -max 461 $ring_inputs
+set_input_delay {*}$core -max 411 $ring_inputs
 set_input_delay {*}$core -min 0 $ring_inputs
-set_output_delay {*}$core -max 461 $ring_outputs
+set_output_delay {*}$core -max 511 $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 set cluster_inputs [get_ports -filter "direction == input" cluster_*]
 set cluster_outputs [get_ports -filter "direction == output" cluster_*]
@@ -69,6 +69,13 @@ set_output_delay {*}$cfg -max 2500 $reg_outputs
 set_output_delay {*}$cfg -min 0 $reg_outputs
 set_input_delay {*}$cfg -max 2500 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
+
+# cfg_clk: strap, as in the functional mode
+set strap [get_ports stop_id*]
+set_input_delay {*}$cfg -max 2500 -add_delay $strap
+set_input_delay {*}$cfg -min 0 -add_delay $strap
+set_false_path -from [get_clocks core_clk] -through $strap -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -through $strap -to [get_clocks core_clk]
 
 # crossings
 # no chain crosses between the clocks, but the functional crossings remain in the netlist. They

@@ -92,8 +92,9 @@ Flow runs are named by their row in the run table.
        884 ps against 822 ps.
      - serious
      - ring ports constrained tighter than the specification's 380 ps, at 461 ps since
-       S3, and the abutment stated in the integration notes
-     - ring ports at 461 ps in the function-mode constraints. The flat timing of two
+       S3 and at 411 ps in and 511 ps out since the first routed pass, and the abutment
+       stated in the integration notes
+     - ring ports at 411 ps in and 511 ps out in the function-mode constraints. The flat timing of two
        abutted stops is not built yet.
    * - R9
      - A source with three snoops in a window takes three consecutive order positions.
@@ -138,9 +139,10 @@ Flow runs are named by their row in the run table.
        for the wire at the ring's turns or for clock skew between stops when 16 stops
        close the ring.
      - serious
-     - 100 ps link allowance, ring ports constrained at 461 ps, link allowance included in
-       the flat timing of two stops and stated in the integration notes
-     - ring ports at 461 ps in the function-mode constraints. The flat timing of two
+     - 100 ps link allowance, ring ports constrained at 411 ps in and 511 ps out, link
+       allowance included in the flat timing of two stops and stated in the integration
+       notes
+     - ring ports at 411 ps in and 511 ps out in the function-mode constraints. The flat timing of two
        abutted stops is not built yet.
    * - S4
      - The clear-owner flag is constant 0 in revision A, so synthesis can remove its

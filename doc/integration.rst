@@ -24,9 +24,10 @@ one-cycle hop on which delivery and the window order depend.
 
 The block keeps a link allowance of 100 ps. On every link, turns of the ring included,
 the link delay plus the clock skew between the hop registers of the two stops must stay
-within 100 ps. The block's ring ports are constrained at 461 ps in and out, which leaves
-361 ps for each half of a hop inside a stop and 100 ps for the link within the 822 ps of a
-hop. The flat timing of two abutted stops, with 100 ps of external delay on the link, is
+within 100 ps. The block's ring inputs are constrained at 411 ps and its outputs at 511 ps,
+which leaves 411 ps for the input half of a hop inside a stop, 311 ps for the output half
+and 100 ps for the link within the 822 ps of a hop. The input half holds the injection
+decision, while the output half is the hop register's wire to the port. The flat timing of two abutted stops, with 100 ps of external delay on the link, is
 the check of the hop. It is not built yet.
 
 Stop numbers

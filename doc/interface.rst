@@ -27,42 +27,42 @@ in it.
    * - ``ring_cw_slot_in``
      - 72
      - in
-     - 461 ps
+     - 411 ps
      - clockwise slot from the stop before
    * - ``ring_cw_slot_out``
      - 72
      - out
-     - 461 ps
+     - 511 ps
      - clockwise slot to the stop after, from the hop register
    * - ``ring_ccw_slot_in``
      - 72
      - in
-     - 461 ps
+     - 411 ps
      - counter-clockwise slot from the stop after
    * - ``ring_ccw_slot_out``
      - 72
      - out
-     - 461 ps
+     - 511 ps
      - counter-clockwise slot to the stop before, from the hop register
    * - ``ring_cw_notify_in``
      - 32
      - in
-     - 461 ps
+     - 411 ps
      - clockwise notification vector
    * - ``ring_cw_notify_out``
      - 32
      - out
-     - 461 ps
+     - 511 ps
      - clockwise notification vector, from the hop register
    * - ``ring_ccw_notify_in``
      - 32
      - in
-     - 461 ps
+     - 411 ps
      - counter-clockwise notification vector
    * - ``ring_ccw_notify_out``
      - 32
      - out
-     - 461 ps
+     - 511 ps
      - counter-clockwise notification vector, from the hop register
 
 .. list-table:: Cluster ports, ``core_clk``, north edge

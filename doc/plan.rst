@@ -765,7 +765,7 @@ Floorplan and clocking
      - both clocks at 100 MHz on their own pins, every clock gate open through
        ``scan_en``
    * - ring ports
-     - 461 ps in and out, tighter than the specification's 380 ps
+     - 411 ps in and 511 ps out, tighter than the specification's 380 ps
    * - cluster ports
      - 340 ps in and out
    * - register ring
@@ -970,13 +970,21 @@ the inter-stop clock skew.
      - 822
    * - link allowance L, link delay plus inter-stop clock skew
      - 100
-   * - each half, (822 - 100) / 2
-     - 361
-   * - ring port input and output delay, 847 - 25 - 361
-     - 461
+   * - both halves, 822 - 100
+     - 722
+   * - input half, injection decision and select
+     - 411
+   * - output half, hop register to port
+     - 311
+   * - ring port input delay, 822 - 411
+     - 411
+   * - ring port output delay, 822 - 311
+     - 511
 
 The specification's 380 ps would leave 442 ps for each half, 884 ps for two, which does
-not fit in 822 ps. The flat timing of two abutted stops adds L as an external delay on the
+not fit in 822 ps. The halves are unequal because the input half holds up to 14 levels of
+logic after the port, while the output half is only the hop register and its wire across
+half the die, which took under 250 ps after the clock tree. The flat timing of two abutted stops adds L as an external delay on the
 link.
 
 Order queue depth

@@ -23,7 +23,7 @@ routing are not built yet, so no figure below is signed off.
 | `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | placed WNS -29.5 ps, TNS -5.4 ns | run 017 |
 | pick-loop setup slack (revision A) | at least 100 ps | +62.0 ps placed | run 017 |
 | hold, fast corner | 0 ps | -1.7 ps placed, before hold repair | run 017 |
-| ring ports | 380 ps in and out | constrained at 461 ps (100 ps link allowance) | `constraints/func.sdc` |
+| ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | `constraints/func.sdc` |
 | throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | bench runs `test=workload`, `forward_heavy`, `bursts` |
 | window close to decision | at most 8 cycles | 7 | bench run `test=directed` |
 | instances | about 80,000 | 71,075 placed, before clock tree and routing | run 017 |
