@@ -1,5 +1,7 @@
 include tools/tools.mk
 -include tb/tb.mk
+-include tb/scan.mk
+-include tb/xcheck.mk
 -include model/model.mk
 
 SHELL := /bin/bash
@@ -18,6 +20,11 @@ FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl flow/libraries.tcl constraints/
 SCAN_HASH := $(call hash,flow/scan_swap.tcl flow/libraries.tcl,$(FLOORPLAN_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl flow/libraries.tcl,$(SCAN_HASH))
 PLACE_HASH := $(call hash,flow/place.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(PDN_HASH))
+CTS_HASH := $(call hash,flow/cts.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(PLACE_HASH))
+GROUTE_HASH := $(call hash,flow/groute.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(CTS_HASH))
+DROUTE_HASH := $(call hash,flow/droute.tcl flow/libraries.tcl,$(GROUTE_HASH))
+ECO_HASH := $(call hash,flow/eco.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(DROUTE_HASH))
+FINAL_HASH := $(call hash,flow/final.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(ECO_HASH))
 EARLY_HASH := $(call hash,constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml design.json),$(PLACE_HASH))
 EQUIV_HASH := $(call hash,scripts/equiv_netlist.tcl,$(PLACE_HASH))
 CHECK_HASH := $(call hash,scripts/check_floorplan.tcl flow/place.tcl flow/floorplan.tcl,$(PLACE_HASH))
@@ -27,16 +34,26 @@ FLOORPLAN_DONE := $(BUILD)/floorplan/done.$(FLOORPLAN_HASH)
 SCAN_DONE := $(BUILD)/scan_swap/done.$(SCAN_HASH)
 PDN_DONE := $(BUILD)/pdn/done.$(PDN_HASH)
 PLACE_DONE := $(BUILD)/place/done.$(PLACE_HASH)
+CTS_DONE := $(BUILD)/cts/done.$(CTS_HASH)
+GROUTE_DONE := $(BUILD)/groute/done.$(GROUTE_HASH)
+DROUTE_DONE := $(BUILD)/droute/done.$(DROUTE_HASH)
+ECO_DONE := $(BUILD)/eco/done.$(ECO_HASH)
+FINAL_DONE := $(BUILD)/final/done.$(FINAL_HASH)
 EARLY_DONE := build/signoff_early/done.$(EARLY_HASH)
 EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
 CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
 
-.PHONY: all synth floorplan place early equiv check-floorplan check-floorplan-refuses image
-all: place
+.PHONY: all synth floorplan place cts groute droute eco final early equiv check-floorplan check-floorplan-refuses image
+all: final
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
+cts: $(CTS_DONE)
+groute: $(GROUTE_DONE)
+droute: $(DROUTE_DONE)
+eco: $(ECO_DONE)
+final: $(FINAL_DONE)
 early: $(EARLY_DONE)
 equiv: $(EQUIV_DONE)
 check-floorplan: $(CHECK_DONE)
@@ -75,6 +92,38 @@ $(PLACE_DONE): | $(PDN_DONE)
 	OUT_DIR=$(BUILD)/place INPUT_DB=$(BUILD)/pdn/$(TOP).odb SDC=constraints/func.sdc \
 	  $(PNR_RUN) flow/place.tcl > $(BUILD)/place/log.txt 2>&1 || { tail -n 20 $(BUILD)/place/log.txt; exit 1; }
 	cat $(BUILD)/place/place.txt
+	touch $@
+
+# back end: each stage reads the database of the one before and writes its own
+define BACK_END_STAGE
+	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
+	OUT_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(2)/$(TOP).odb SDC=constraints/func.sdc \
+	  $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 || { tail -n 20 $(BUILD)/$(1)/log.txt; exit 1; }
+endef
+
+$(CTS_DONE): | $(PLACE_DONE)
+	$(call BACK_END_STAGE,cts,place)
+	cat $(BUILD)/cts/cts.txt
+	touch $@
+
+$(GROUTE_DONE): | $(CTS_DONE)
+	$(call BACK_END_STAGE,groute,cts)
+	cat $(BUILD)/groute/groute.txt
+	touch $@
+
+$(DROUTE_DONE): | $(GROUTE_DONE)
+	$(call BACK_END_STAGE,droute,groute)
+	grep 'route violations left' $(BUILD)/droute/log.txt
+	touch $@
+
+$(ECO_DONE): | $(DROUTE_DONE)
+	$(call BACK_END_STAGE,eco,droute)
+	grep 'route violations left' $(BUILD)/eco/log.txt
+	touch $@
+
+$(FINAL_DONE): | $(ECO_DONE)
+	$(call BACK_END_STAGE,final,eco)
+	cat $(BUILD)/final/final.txt
 	touch $@
 
 $(EARLY_DONE): | $(PLACE_DONE)

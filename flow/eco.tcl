@@ -1,0 +1,30 @@
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/netlist_queries.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+# a limit on the outputs' slew, which the constraints leave to the receiving stop
+set_max_transition 80 [all_outputs]
+bar_cells
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_touch [get_nets {second_pick_permit *clear_owner*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# pick loop
+set loop_flops [pick_loop_flops [get_cells dispatch.*]]
+set_max_delay [expr {847 - 25 - 100}] -from $loop_flops -to $loop_flops
+
+# repair on extracted wires
+# each round sizes and buffers the misses, routes the touched nets again and extracts
+set rules $::platform/rcx_patterns.rules
+repair_routed_timing -rounds 3 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+set violations [finish_route]
+puts "route violations left: $violations"
+check_wiring
+connect_supplies
+
+write_db $out_dir/srs_stop.odb
+write_def $out_dir/srs_stop.def

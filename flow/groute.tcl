@@ -1,0 +1,54 @@
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/netlist_queries.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+# a limit on the outputs' slew, which the constraints leave to the receiving stop
+set_max_transition 80 [all_outputs]
+bar_cells
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_touch [get_nets {second_pick_permit *clear_owner*}]
+
+# pick loop
+# held 100 ps inside the cycle, as after the clock tree
+set loop_flops [pick_loop_flops [get_cells dispatch.*]]
+set_max_delay [expr {847 - 25 - 100}] -from $loop_flops -to $loop_flops
+
+# global route
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on global routes
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+connect_supplies
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# reports
+unset_path_exceptions -from $loop_flops -to $loop_flops
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $out_dir/setup_paths.txt
+path_families $out_dir/setup_families.txt
+report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 > $out_dir/hold_paths.txt
+report_checks -path_delay max -from $loop_flops -to $loop_flops -group_path_count 5 -fields {fanout capacitance} -digits 1 > $out_dir/pick_loop.txt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set summary [open $out_dir/groute.txt w]
+puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $summary "pick_loop_slack_ps [format %.1f [pick_loop_slack $loop_flops]]"
+puts $summary "instances [llength [$block getInsts]]"
+puts $summary "cell_area_um2 [format %.1f [cell_area $block $dbu]]"
+close $summary
+
+write_db $out_dir/srs_stop.odb
+write_def $out_dir/srs_stop.def
