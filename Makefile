@@ -27,6 +27,7 @@ ECO_HASH := $(call hash,flow/eco.tcl flow/netlist_queries.tcl flow/libraries.tcl
 FINAL_HASH := $(call hash,flow/final.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(ECO_HASH))
 EARLY_HASH := $(call hash,constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml design.json),$(PLACE_HASH))
 EQUIV_HASH := $(call hash,scripts/equiv_netlist.tcl,$(PLACE_HASH))
+EQUIV_FINAL_HASH := $(call hash,scripts/equiv_netlist.tcl,$(FINAL_HASH))
 CHECK_HASH := $(call hash,scripts/check_floorplan.tcl flow/place.tcl flow/floorplan.tcl,$(PLACE_HASH))
 
 SYNTH_DONE := $(BUILD)/synth/done.$(SYNTH_HASH)
@@ -41,9 +42,10 @@ ECO_DONE := $(BUILD)/eco/done.$(ECO_HASH)
 FINAL_DONE := $(BUILD)/final/done.$(FINAL_HASH)
 EARLY_DONE := build/signoff_early/done.$(EARLY_HASH)
 EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
+EQUIV_FINAL_DONE := $(BUILD)/equiv_final/done.$(EQUIV_FINAL_HASH)
 CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
 
-.PHONY: all synth floorplan place cts groute droute eco final early equiv check-floorplan check-floorplan-refuses image
+.PHONY: all synth floorplan place cts groute droute eco final early equiv equiv-final check-floorplan check-floorplan-refuses image
 all: final
 
 synth: $(SYNTH_DONE)
@@ -56,6 +58,7 @@ eco: $(ECO_DONE)
 final: $(FINAL_DONE)
 early: $(EARLY_DONE)
 equiv: $(EQUIV_DONE)
+equiv-final: $(EQUIV_FINAL_DONE)
 check-floorplan: $(CHECK_DONE)
 
 # synthesis reads a copy of the RTL, which the equivalence check takes as its reference too
@@ -144,6 +147,16 @@ $(EQUIV_DONE): | $(PLACE_DONE)
 	  $(PNR_RUN) scripts/equiv_netlist.tcl > $(BUILD)/equiv/place/netlist.log 2>&1
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/place/in/stages
 	$(call EQUIV_CHECK,$(BUILD)/equiv/place,scan_en: 0)
+	touch $@
+
+# the routed netlist against the RTL, the scan enable held low
+$(EQUIV_FINAL_DONE): | $(FINAL_DONE)
+	rm -rf $(BUILD)/equiv_final && mkdir -p $(BUILD)/equiv_final/in
+	$(call EQUIV_REFERENCE,$(BUILD)/equiv_final/in/ref.v,scan_out) > $(BUILD)/equiv_final/reference.log 2>&1
+	INPUT_DB=$(BUILD)/final/$(TOP).odb NETLIST=$(BUILD)/equiv_final/in/net.v \
+	  $(PNR_RUN) scripts/equiv_netlist.tcl > $(BUILD)/equiv_final/netlist.log 2>&1
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv_final/in/stages
+	$(call EQUIV_CHECK,$(BUILD)/equiv_final,scan_en: 0)
 	touch $@
 
 $(CHECK_DONE): | $(PLACE_DONE)

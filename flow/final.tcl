@@ -7,8 +7,10 @@ set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 
 # fill
-# plain fillers only, since decap cells added after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# plain fillers of all three implants, since decap cells added after routing can break
+# spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement
 
@@ -26,7 +28,7 @@ write_gds -tech $::platform/KLayout/asap7.lyt -allow_empty {fake.*} \
 
 # extracted timing
 set rules $::platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 write_spef $out_dir/srs_stop.spef
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $out_dir/setup_paths.txt
