@@ -64,7 +64,8 @@
       "+test=bursts +seed=8",
       "+test=forward_heavy +seed=9",
       "+test=parity +seed=10",
-      "+test=victims +seed=11 +limit=150000"
+      "+test=victims +seed=11 +limit=150000",
+      "+test=pairs +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -169,6 +169,7 @@ module srs_stop_tb;
     int entry;
     int close_cycle;
     int position;
+    int victims;
     bit counted;
   } snoop_t;
   snoop_t snoops[int];
@@ -237,10 +238,29 @@ module srs_stop_tb;
   logic [7:0] decision_seen[$];
   int decision_seen_transfer[$];
   int decision_seen_lane[$];
+  int decision_seen_time[$];
+  bit decision_seen_on_time[$];
+  bit decision_clean;
+
+  // pair rules: the transfer before, occupancy of every source's reorder buffer, recent eviction reports
+  int pair_transfer;
+  int pair_time;
+  bit pair_on_time;
+  logic [BANKS-1:0] pair_hold2;
+  int before_time;
+  bit before_on_time;
+  logic [BANKS-1:0] before_hold2;
+  int source_live[STOPS];
+  bit source_deep[STOPS];
+  int evict_bank_time[BANKS];
+  int pairs_formed;
+  int alone_explained;
+  int alone_unjudged;
   logic [63:0] forward_expected[CORES][$];
   logic [63:0] forward_seen[CORES][$];
   int transfers;
   logic [7:0] seen_field[int];
+  int seen_transfer[int];
   logic [7:0] predicted_field[int];
   int last_lane_uid;
   int last_lane_transfer;
@@ -300,6 +320,8 @@ module srs_stop_tb;
   logic [36:0] gen_next_line;
   int evict_rate;
   int schedule[STOPS][$];
+  int pattern_cores[2];
+  logic [36:0] owned_lines[BANKS][CORES][$];
   logic [36:0] pool_base;
   logic [36:0] known_lines[BANKS][$];
 
@@ -375,6 +397,7 @@ module srs_stop_tb;
     record.entry = -1;
     record.close_cycle = -1;
     record.position = -1;
+    record.victims = -1;
     record.counted = 1;
     snoops[next_uid] = record;
     place = place_of(data[36:0]);
@@ -462,6 +485,16 @@ module srs_stop_tb;
     return pick < 8 ? READ_SHARED : pick < 12 ? READ_UNIQUE : pick < 14 ? UPGRADE : pick < 15 ? READ_ONCE : WRITE_UNIQUE;
   endfunction
 
+  // a read of a line that one core owns alone, forwarded to that core only
+  function automatic logic [63:0] pattern_snoop(int src, int bank, int owner);
+    logic [36:0] line;
+    line = owned_lines[bank][owner][random.below(owned_lines[bank][owner].size())];
+    next_txid = next_txid + 16'd1;
+    if (src == S)
+      return make_snoop(next_txid, 2'(owner + 1), S[3:0], READ_ONCE, line, 1'b0);
+    return make_snoop(next_txid, 2'(random.below(CORES)), 4'(src), random.chance(1, 2) ? READ_SHARED : READ_ONCE, line, 1'b0);
+  endfunction
+
   // one generated snoop for a stop, bank chosen by the caller (-1: any); order place for sequential lines
   function automatic logic [63:0] generate_snoop(int src, int bank, int window = -1, int position = 0);
     logic [36:0] line;
@@ -473,6 +506,8 @@ module srs_stop_tb;
     b = gen_bank >= 0 ? gen_bank : bank >= 0 ? bank : random.below(BANKS);
     core = 2'(src == S && gen_local_core >= 0 ? gen_local_core : random.below(CORES));
     requester = 4'(src);
+    if (pattern_cores[0] >= 0 && window >= 0)
+      return pattern_snoop(src, b, pattern_cores[position % 2]);
     if (src == S) begin
       opcode = local_opcode();
       if (gen_owned > 0 && random.chance(1, 2))
@@ -690,6 +725,7 @@ module srs_stop_tb;
     line = data[36:0];
     low = record.close_cycle + 1;
     high = at - 3;
+    snoops[uid].victims = victims_live(bank_of(line));
 
     while (evict_pending.size() > 0 && evict_pending[0].accepted + 48 < low) begin
       apply_eviction(0);
@@ -775,6 +811,114 @@ module srs_stop_tb;
     return 1;
   endfunction
 
+  function automatic int victims_live(int bank);
+    int live;
+    live = 0;
+    for (int v = 0; v < VICTIMS; v++)
+      if (model.victim_presence[bank][v] != 0)
+        live++;
+    return live;
+  endfunction
+
+  function automatic bit holds_bank(logic [63:0] data);
+    return data[40:37] <= UPGRADE || data[40:37] == WRITE_UNIQUE;
+  endfunction
+
+  function automatic void clear_pair_rules();
+    pair_transfer = -1;
+    pair_time = -10;
+    pair_on_time = 0;
+    pair_hold2 = '0;
+    before_time = -10;
+    before_on_time = 0;
+    before_hold2 = '0;
+    for (int j = 0; j < STOPS; j++) begin
+      source_live[j] = 0;
+      source_deep[j] = 0;
+    end
+    for (int b = 0; b < BANKS; b++)
+      evict_bank_time[b] = -1000;
+  endfunction
+
+  // a snoop of some source entered the ring; four or more in a buffer may have sent one into its macro
+  function automatic void source_entered(int uid);
+    int src;
+    src = snoops[uid].src;
+    source_live[src]++;
+    if (source_live[src] >= 4)
+      source_deep[src] = 1;
+  endfunction
+
+  // a lane on a bank that the pick before left busy is an error, and so is a single pick whose
+  // successor no rule held back; the second is judged only where the bench knows every input
+  function automatic void pair_rules(int uid, int lane, int transfer, int seen_at, bit on_time, bit paired);
+    logic [63:0] data;
+    logic [63:0] other;
+    int bank;
+    int other_bank;
+    int next;
+    int src;
+    int live;
+    bit allocates;
+    data = snoops[uid].data;
+    bank = bank_of(data[36:0]);
+    if (transfer != pair_transfer) begin
+      before_time = pair_time;
+      before_on_time = pair_on_time;
+      before_hold2 = pair_hold2;
+      pair_transfer = transfer;
+      pair_time = seen_at;
+      pair_on_time = on_time;
+      pair_hold2 = '0;
+    end
+    if (on_time && before_on_time && before_time == seen_at - 1 && before_hold2[bank])
+      fail($sformatf("lane %0d took snoop %s on bank %0d, busy after the hold2 lookup of the pick before", lane, describe(data), bank));
+    if (holds_bank(data))
+      pair_hold2[bank] = 1'b1;
+    src = snoops[uid].src;
+    source_live[src]--;
+    if (source_live[src] <= 0) begin
+      source_live[src] = 0;
+      source_deep[src] = 0;
+    end
+    if (lane == 1)
+      return;
+    if (paired) begin
+      pairs_formed++;
+      return;
+    end
+
+    next = decision_expected.size() > 0 ? decision_expected[0].uid : order_queue.size() > 0 ? order_queue[0] : -1;
+    if (next < 0 || snoops[next].entry != snoops[uid].entry) begin
+      alone_explained++;
+      return;
+    end
+    other = snoops[next].data;
+    other_bank = bank_of(other[36:0]);
+    if (other_bank == bank) begin
+      alone_explained++;
+      return;
+    end
+    if (!on_time) begin
+      alone_unjudged++;
+      return;
+    end
+
+    // a transfer two or more cycles before this one was picked two or more cycles before
+    allocates = other[44:41] == S[3:0] && other[40:37] <= UPGRADE;
+    live = snoops[next].victims >= 0 ? snoops[next].victims : victims_live(other_bank);
+    if ((before_hold2[other_bank] && before_time >= seen_at - 1) || (allocates && live > 2)) begin
+      alone_explained++;
+      return;
+    end
+    if (source_deep[snoops[next].src] || evict_bank_time[other_bank] >= seen_at - 120) begin
+      alone_unjudged++;
+      return;
+    end
+    fail($sformatf("snoop %s went alone although %s could go with it on bank %0d (allocates %b, %0d live victim entries)",
+                   describe(data), describe(other), other_bank, allocates, live));
+  endfunction
+
   function automatic void check_scoreboard();
     decision_t expected;
     logic [7:0] field;
@@ -788,11 +932,14 @@ module srs_stop_tb;
         void'(decision_seen.pop_front());
         void'(decision_seen_transfer.pop_front());
         void'(decision_seen_lane.pop_front());
+        void'(decision_seen_time.pop_front());
+        void'(decision_seen_on_time.pop_front());
         continue;
       end
       expected = decision_expected.pop_front();
       field = decision_seen.pop_front();
       seen_field[expected.uid] = field;
+      seen_transfer[expected.uid] = decision_seen_transfer[0];
       if (field != expected.field)
         fail($sformatf("decision field %h, expected %h for snoop %s from stop %0d", field, expected.field,
                        describe(snoops[expected.uid].data), snoops[expected.uid].src));
@@ -804,12 +951,16 @@ module srs_stop_tb;
         else if (bank_of(snoops[last_lane_uid].data[36:0]) == bank_of(snoops[expected.uid].data[36:0]))
           fail($sformatf("one dispatch pair uses bank %0d twice", bank_of(snoops[expected.uid].data[36:0])));
       end
+      pair_rules(expected.uid, decision_seen_lane[0], decision_seen_transfer[0], decision_seen_time[0], decision_seen_on_time[0],
+                 decision_seen_lane.size() > 1 && decision_seen_lane[1] == 1 && decision_seen_transfer[1] == decision_seen_transfer[0]);
       if (last_lane_uid >= 0 && snoops.exists(last_lane_uid))
         retire_snoop(last_lane_uid);
       last_lane_uid = expected.uid;
       last_lane_transfer = decision_seen_transfer[0];
       void'(decision_seen_transfer.pop_front());
       void'(decision_seen_lane.pop_front());
+      void'(decision_seen_time.pop_front());
+      void'(decision_seen_on_time.pop_front());
     end
     for (int q = 0; q < CORES; q++) begin
       waiting_decision = 0;
@@ -868,6 +1019,9 @@ module srs_stop_tb;
     decision_seen.delete();
     decision_seen_transfer.delete();
     decision_seen_lane.delete();
+    decision_seen_time.delete();
+    decision_seen_on_time.delete();
+    clear_pair_rules();
     for (int q = 0; q < CORES; q++) begin
       forward_expected[q].delete();
       forward_seen[q].delete();
@@ -928,6 +1082,7 @@ module srs_stop_tb;
           fail($sformatf("injected %h, inject queue head is %s", out_cw[64:0], describe(snoops[dut_queue[0]].data)));
         snoops[dut_queue[0]].window = window;
         snoops[dut_queue[0]].inject_cycle = now - 1;
+        source_entered(dut_queue[0]);
         injected[S].push_back(dut_queue.pop_front());
         stop_count[S]++;
         if (stop_count[S] > 3)
@@ -1070,6 +1225,7 @@ module srs_stop_tb;
         uid = stop_queue[j].pop_front();
         snoops[uid].window = now_window;
         snoops[uid].inject_cycle = now;
+        source_entered(uid);
         injected[j].push_back(uid);
         if (now - stop_head_since[j] > longest_wait) begin
           longest_wait = now - stop_head_since[j];
@@ -1167,6 +1323,7 @@ module srs_stop_tb;
       for (int q = 0; q < CORES; q++)
         previous_snoop_valid[q] = 0;
       previous_decision_valid = 0;
+      decision_clean = 0;
       return;
     end
 
@@ -1209,10 +1366,19 @@ module srs_stop_tb;
           decision_seen.push_back(cluster_decision_data[8 * lane +: 8]);
           decision_seen_transfer.push_back(transfers);
           decision_seen_lane.push_back(lane);
+          decision_seen_time.push_back(now);
+          decision_seen_on_time.push_back(decision_clean);
           if (now >= measure_start && now < measure_end)
             measured++;
         end
     end
+
+    // a decision port that was empty and has had ready high since holds no backlog, so its
+    // transfers follow their picks at the pipeline's fixed latency
+    if (!cluster_decision_valid)
+      decision_clean = 1;
+    else if (!drive_decision_ready)
+      decision_clean = 0;
 
     // inject port
     if (init_seen < 0 && cluster_inject_ready) begin
@@ -1236,6 +1402,7 @@ module srs_stop_tb;
       fail($sformatf("evict ready low with %0d reports in the last 48 cycles", evict_accept_times.size()));
     if (drive_evict_valid && cluster_evict_ready) begin
       evict_feed[0].accepted = now;
+      evict_bank_time[bank_of(evict_feed[0].line)] = now;
       evict_pending.push_back(evict_feed[0]);
       evict_accept_times.push_back(now);
       if (evict_feed[0].mark) begin
@@ -1637,6 +1804,8 @@ module srs_stop_tb;
       stop_hold_knob[j] = 0;
       schedule[j].delete();
     end
+    pattern_cores[0] = -1;
+    pattern_cores[1] = -1;
   endfunction
 
   // a snoop placed into a stop's queue now (model stops) or onto the inject port
@@ -1813,6 +1982,11 @@ module srs_stop_tb;
     last_window = 0;
     last_running = 0;
     transfers = 0;
+    decision_clean = 0;
+    clear_pair_rules();
+    pairs_formed = 0;
+    alone_explained = 0;
+    alone_unjudged = 0;
     last_lane_uid = -1;
     last_lane_transfer = -1;
     expect_snoops = 0;
@@ -1862,6 +2036,8 @@ module srs_stop_tb;
     if (finished)
       return;
     finished = 1;
+    $display("dispatch pairs %0d, single picks with a rule that may hold the second %0d, single picks not judged %0d", pairs_formed,
+             alone_explained, alone_unjudged);
     if (errors > 0) begin
       $display("BENCH FAIL %s", first_failure);
       $error("%0d checks failed, first: %s", errors, first_failure);
@@ -2136,6 +2312,7 @@ module srs_stop_tb;
     for (int set = 0; set < 5; set++)
       expect_field(uid[set], 8'h80, "allocation with a victim");
     case_owner(2, 161);
+    case_owner_ways();
     case_patterns();
     case_deep_buffer(5);
     case_deep_buffer(11);
@@ -2842,6 +3019,175 @@ module srs_stop_tb;
     cycles(2010);
     report_rate("forward_heavy_per_kcycle", 0);
     drain();
+    case_forward_pairs();
+    check_counters();
+  endtask
+
+  // every way of every bank: a line read by two local cores is not owned, so a remote read forwards nothing
+  task automatic case_owner_ways();
+    int uid[WAYS];
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++)
+        add_local(READ_SHARED, 0, line_in(b, 150, 'h700 + w));
+      for (int w = 0; w < WAYS; w++)
+        add_local(READ_SHARED, 1 + w % 3, line_in(b, 150, 'h700 + w));
+      send_locals();
+      settle();
+      to_cycle(7);
+      for (int w = 0; w < WAYS; w++)
+        uid[w] = put_remote(other_stop(1 + w), w % 2 == 0 ? READ_SHARED : READ_ONCE, line_in(b, 150, 'h700 + w));
+      settle();
+      for (int w = 0; w < WAYS; w++)
+        expect_field(uid[w], 8'h81, $sformatf("remote read of a line two local cores hold in bank %0d", b));
+    end
+  endtask
+
+  // every dispatch pair forwards once to each of two cores, so each of their ports takes one snoop a
+  // cycle and the decisions keep the full rate
+  task automatic case_forward_pairs();
+    int rate;
+    for (int b = 0; b < BANKS; b++)
+      for (int c = 0; c < CORES; c++) begin
+        owned_lines[b][c].delete();
+        for (int i = 0; i < 2; i++) begin
+          add_local(READ_UNIQUE, c, line_in(b, 120 + 2 * c + i, 'h680 + 16 * c + i));
+          owned_lines[b][c].push_back(line_in(b, 120 + 2 * c + i, 'h680 + 16 * c + i));
+        end
+      end
+    send_locals();
+    settle();
+    for (int phase = 0; phase < 2; phase++) begin
+      pattern_cores[0] = 2 * phase;
+      pattern_cores[1] = 2 * phase + 1;
+      gen_mode = MODE_SPREAD;
+      cycles(200);
+      measure(now, 1200);
+      cycles(1210);
+      rate = rate_per_kcycle();
+      if (rate < 1980)
+        fail($sformatf("%0d decisions per kcycle with one forward a pair to each of cores %0d and %0d, below 1980", rate,
+                       pattern_cores[0], pattern_cores[1]));
+      drain();
+    end
+    pattern_cores[0] = -1;
+    pattern_cores[1] = -1;
+  endtask
+
+  // pair rules against a full victim buffer in bank vb. Four allocations into set 140, whose lines
+  // core 0 holds alone, victimize four of them while core 0's acknowledgments are held back.
+  int fill_serial;
+
+  task automatic fill_victims(int vb);
+    for (int q = 0; q < CORES; q++)
+      ack_blocked[q] = 1;
+    for (int i = 0; i < 4; i++) begin
+      add_local(READ_SHARED, 0, line_in(vb, 140, 'h400 + fill_serial));
+      fill_serial++;
+    end
+    send_locals();
+    quiet();
+    if (victims_live(vb) != 4)
+      fail($sformatf("bench traffic: %0d live victim entries in bank %0d, expected 4", victims_live(vb), vb));
+  endtask
+
+  function automatic int put_as(int src, logic [3:0] requester, logic [3:0] opcode, int core, logic [36:0] line);
+    case_place[place_of(line)] = 1'b1;
+    next_txid = next_txid + 16'd1;
+    return push_stop(src, make_snoop(next_txid, 2'(core), requester, opcode, line, 1'b0));
+  endfunction
+
+  task automatic expect_pair(int first, int second, bit together, string what);
+    if (!seen_transfer.exists(first) || !seen_transfer.exists(second))
+      fail($sformatf("%s: no decision seen", what));
+    else if ((seen_transfer[first] == seen_transfer[second]) != together)
+      fail($sformatf("%s: decisions in transfers %0d and %0d", what, seen_transfer[first], seen_transfer[second]));
+  endtask
+
+  // a candidate pair on banks yb and vb from the sources first and second, placed in one window; B
+  // allocates when its requester field is this stop
+  task automatic put_candidates(int first, int second, bit allocate, int yb, int vb, int serial, output int uid[2]);
+    logic [36:0] line_a;
+    logic [36:0] line_b;
+    line_a = line_in(yb, 141 + serial % 8, 'h500 + serial);
+    line_b = line_in(vb, 150 + serial % 8, 'h500 + serial);
+    if (first == S || second == S)
+      next_slot();
+    else
+      to_cycle(7);
+    uid[0] = first == S ? put(S, READ_ONCE, 1, line_a) : put_remote(first, READ_ONCE, line_a);
+    uid[1] = put_as(second, allocate ? S[3:0] : 4'(second), second == S && !allocate ? READ_ONCE : READ_SHARED, 2, line_b);
+  endtask
+
+  task automatic test_pairs();
+    int vb;
+    int yb;
+    int uid[2];
+    int serial;
+    int first;
+    logic [63:0] held;
+    start_up();
+    vb = 6;
+    yb = 3;
+    fill_serial = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      add_local(READ_SHARED, 0, line_in(vb, 140, 'h400 + fill_serial));
+      fill_serial++;
+    end
+    send_locals();
+    settle();
+
+    // a second candidate that does not allocate goes with the first, whatever the victim room
+    fill_victims(vb);
+    serial = 0;
+    for (int j = 0; j < STOPS; j++) begin
+      put_candidates(j, j, 1'b0, yb, vb, serial, uid);
+      serial++;
+      quiet();
+      expect_pair(uid[0], uid[1], 1'b1, $sformatf("two snoops of stop %0d, the second on a bank without victim room", j));
+    end
+    for (int k = 0; k < STOPS - 1; k++) begin
+      to_cycle(7);
+      if (ranked(k) == S || ranked(k + 1) == S)
+        continue;
+      first = ranked(k);
+      uid[0] = put_remote(first, READ_ONCE, line_in(yb, 141 + serial % 8, 'h500 + serial));
+      uid[1] = put_remote(ranked(k + 1), READ_SHARED, line_in(vb, 150 + serial % 8, 'h500 + serial));
+      serial++;
+      quiet();
+      expect_pair(uid[0], uid[1], 1'b1, $sformatf("snoops of stops %0d and %0d, the second on a bank without victim room",
+                                                  first, mod16(first + 1)));
+    end
+    release_acks(4'b0001);
+    quiet();
+
+    // an allocating second candidate waits for a free victim entry, and the first goes alone
+    for (int j = 0; j < STOPS + 3; j++) begin
+      fill_victims(vb);
+      if (j < STOPS)
+        put_candidates(j, j, 1'b1, yb, vb, serial, uid);
+      else begin
+        do begin
+          to_cycle(7);
+          first = ranked(5 * (j - STOPS));
+        end while (first == S || ranked(5 * (j - STOPS) + 1) == S);
+        uid[0] = put_remote(first, READ_ONCE, line_in(yb, 141 + serial % 8, 'h500 + serial));
+        uid[1] = put_as(ranked(5 * (j - STOPS) + 1), S[3:0], READ_SHARED, 2, line_in(vb, 150 + serial % 8, 'h500 + serial));
+      end
+      serial++;
+      held = snoops[uid[1]].data;
+      first = snoops[uid[1]].src;
+      cycles(150);
+      if (!seen_field.exists(uid[0]))
+        fail($sformatf("the snoop before %s was held back with it", describe(held)));
+      if (seen_field.exists(uid[1]))
+        fail($sformatf("allocating snoop %s of stop %0d went ahead with no free victim entry in bank %0d", describe(held), first, vb));
+      release_acks(4'b0001);
+      quiet();
+      expect_field(uid[1], 8'h80, "allocation after the victim entries were freed");
+    end
+    for (int q = 0; q < CORES; q++)
+      ack_blocked[q] = 0;
+    settle();
     check_counters();
   endtask
 
@@ -2890,6 +3236,7 @@ module srs_stop_tb;
       "forward_heavy": test_forward_heavy();
       "parity": test_parity();
       "victims": test_victims();
+      "pairs": test_pairs();
       default: fail({"unknown test ", test_name});
     endcase
     cycles(20);
