@@ -8,6 +8,24 @@ read_flow_constraints $::env(SDC)
 set_max_transition 80 [all_outputs]
 bar_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# clear-owner loads
+# each lane's tie-low clear-owner net reaches all eight banks, too far for the tie cell's drive,
+# so a buffer in the middle of the loads takes them over. The tie and its net stay whole for
+# the respin, whose gate then drives the buffer.
+set block [ord::get_db_block]
+foreach lane {0 1} {
+  set name decode_lane${lane}.clear_owner_flag
+  set net [get_nets $name]
+  unset_dont_touch $net
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set load_insts [lmap iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm getInst
+  }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [cells_centroid $load_insts] \
+    -buffer_name decode_lane${lane}_owner_flag_buffer -net_name decode_lane${lane}_owner_flag_loads
+}
 set_dont_touch [get_nets {second_pick_permit *clear_owner*}]
 
 # clock wires

@@ -38,6 +38,9 @@ proc read_flow_constraints {sdc} {
   # Sign-off holds it by case analysis in each mode.
   unset_case_analysis [get_ports scan_en]
   source $::platform/setRC.tcl
+  # repairs keep the buffer behind every input and ahead of every output, which sign-off's
+  # electrical check asks for
+  set_opt_config -keep_port_buffers 1
 }
 
 proc connect_supplies {} {
