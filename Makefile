@@ -1,7 +1,10 @@
 include tools/tools.mk
+.DEFAULT_GOAL := all
 -include tb/tb.mk
 -include tb/scan.mk
 -include tb/xcheck.mk
+-include scripts/layout_checks.mk
+-include scripts/two_stop.mk
 -include model/model.mk
 
 SHELL := /bin/bash
@@ -45,7 +48,7 @@ EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
 EQUIV_FINAL_DONE := $(BUILD)/equiv_final/done.$(EQUIV_FINAL_HASH)
 CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
 
-.PHONY: all synth floorplan place cts groute droute eco final early equiv equiv-final check-floorplan check-floorplan-refuses image
+.PHONY: all synth floorplan place cts groute droute eco final early equiv equiv-final check-floorplan check-floorplan-refuses image image-final
 all: final
 
 synth: $(SYNTH_DONE)
@@ -176,6 +179,13 @@ image: | $(PLACE_DONE)
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
 	convert $(BUILD)/place/placed_large.png -resize 1000x -colors 64 PNG8:doc/images/placed.png
 
+# the routed layout with its signal wires, supplies left out
+image-final: | $(FINAL_DONE)
+	mkdir -p doc/images
+	DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/routed_large.png WIDTH=2800 SHOW_POWER=false QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/final/image.log 2>&1
+	convert $(BUILD)/final/routed_large.png -resize 1200x -colors 64 PNG8:doc/images/routed.png
+
 # the check must refuse a placement with a cell moved into the keep-out
 check-floorplan-refuses: | $(PLACE_DONE)
 	mkdir -p build/tests
@@ -197,10 +207,10 @@ tool-check:
 check-kept: | $(SYNTH_DONE)
 	python3 scripts/check_kept_nets.py $(BUILD)/synth/$(TOP).v
 
-# placed slack against the open items: a negative figure needs its row in signoff/pending
+# the final layout's slack against the open items: a negative figure needs its row in signoff/pending
 .PHONY: check-slack
-check-slack: | $(PLACE_DONE)
-	python3 scripts/check_slack.py $(BUILD)/place/place.txt signoff/pending
+check-slack: | $(FINAL_DONE)
+	python3 scripts/check_slack.py $(BUILD)/final/final.txt signoff/pending
 
 # the sign-off command's checks that need only the sources
 .PHONY: signoff-function
@@ -213,14 +223,28 @@ signoff-placed: | $(PLACE_DONE)
 	$(SIGNOFF) run signoff/$(TOP).toml --only placement,macros,grid -D placed_def=$(BUILD)/place/$(TOP).def \
 	  --out build/signoff_placed
 
+# the whole sign-off of the routed stop, then the project's own checks on it; every check runs,
+# and the target fails at the end if any failed or could not run
+.PHONY: signoff
+signoff: | $(FINAL_DONE)
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	for target in equiv-final scan-sim xcheck check-layout clock-report two-stop; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off run and the project's checks ran and passed"
+
 # what CI runs on a clean checkout
 .PHONY: ci
 ci:
 	$(MAKE) tool-check
 	$(MAKE) signoff-function
-	$(MAKE) place
+	$(MAKE) final
 	$(MAKE) check-kept check-floorplan check-floorplan-refuses check-slack
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-final
 	$(MAKE) early
 	$(MAKE) signoff-placed
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) check-layout
+	$(MAKE) scan-sim scan-sim-refuses xcheck xcheck-refuses
+	@echo "ci: 16 passed, 0 failed"

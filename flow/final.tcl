@@ -40,18 +40,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slvt 0
 set counted 0
+set area 0.0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match TAPCELL* $name] || [$master isBlock]} continue
   incr counted
-  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
 }
 set summary [open $out_dir/final.txt w]
 puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 puts $summary "pick_loop_slack_ps [format %.1f [pick_loop_slack $loop_flops]]"
-puts $summary "instances $counted"
+puts $summary "cells $counted"
 puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $counted}]]"
-puts $summary "cell_area_um2 [format %.1f [cell_area $block $dbu]]"
+puts $summary "cell_area_um2 [format %.1f $area]"
 close $summary

@@ -1,7 +1,7 @@
-"""Placed slack against the open items.
+"""Slack of the final layout against the open items.
 
-A negative setup or hold figure of the placed design fails unless signoff/pending holds
-the row of that check for the functional mode.
+A negative setup or hold figure of the final layout, on extracted wires, fails unless
+signoff/pending holds the row of that check for the functional mode.
 """
 import re
 import sys
