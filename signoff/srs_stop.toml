@@ -1,6 +1,9 @@
 include = "signoff/srs_stop.limits.toml"
 name = "srs_stop"
 design = "design.json"
+# the timing audit searches from each of the 1,100 ports in turn, which took over the default
+# hour in each mode
+patience = 3
 
 # the full run reads the routed design; CI points this at the placed one for its layout checks
 [vars]
