@@ -229,11 +229,20 @@ signoff-placed: | $(PLACE_DONE)
 signoff: | $(FINAL_DONE)
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for target in equiv-final scan-sim xcheck check-layout clock-report two-stop; do \
+	for target in equiv-final scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off run and the project's checks ran and passed"
+
+# the pick loop's slack on the sign-off run's own database and slow-corner parasitics; the
+# respin needs 100 ps
+.PHONY: pick-loop-signoff
+pick-loop-signoff:
+	mkdir -p build/pick_loop
+	SIGNOFF_RUN=$(SIGNOFF_RUN) $(OPENROAD) -threads 4 -exit -no_splash scripts/pick_loop_signoff.tcl \
+	  > build/pick_loop/log.txt 2>&1; status=$$?; grep -E '^(pick_loop_slack_ps|pick loop:)' build/pick_loop/log.txt; exit $$status
+SIGNOFF_RUN ?= build/signoff/$(TOP)
 
 # what CI runs on a clean checkout
 .PHONY: ci

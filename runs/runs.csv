@@ -14,3 +14,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 015_inject_head_precompute,placement,-128.4,-26858,1.4,,,10236,,RTL of 8b98e2a
 016_registered_head_copies,placement,-53.0,-9309,-3.1,,,,,RTL of d33ba72
 017_ring_lane_module,placement,-29.5,-5388,-1.7,,,9423,71075,a543c0e
+018_first_routed_pass,final,20.5,0,10.1,0,0,,77607,77fac65 RTL; flow of 9be933d
