@@ -101,8 +101,8 @@ connects to them from above. The static drop in the block, at most 3% per rail, 
 counted from these pins. The drop in the chip up to the pins adds to it, so the chip
 budget must leave these 3% to the block.
 
-The block is 300.24 x 190.08 um (run 017 in the run table; the outline follows the
-synthesized netlist until RTL freeze). It leaves a keep-out of 50 x 40 um on its south edge,
+The block is 300.24 x 187.92 um, the outline of the frozen RTL (run 019 in the run
+table). It leaves a keep-out of 50 x 40 um on its south edge,
 its west side one third of the block width from the south-west corner, for one of the
 chip process and thermal monitors. In block coordinates it spans x = 100.06 to 150.12 um
 and y = 0 to 40 um. The block has no cells and no M1 to M5 routing there. Its M6 and M7

@@ -783,9 +783,9 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The core is a rectangle of 1.6:1 with the long side east-west, sized for a starting
-utilization of 62% (section "Sizes and margins"). For the netlist of run 017 in the run
-table the die is 300.24 x 190.08 um and the core 295.92 x 185.76 um, with a margin of
-2.16 um. The clockwise ring and notification
+utilization of 62% (section "Sizes and margins"). For the frozen RTL (run 019 in the run
+table) the die is 300.24 x 187.92 um and the core 295.92 x 183.60 um, with a margin of
+2.16 um, at 62.3% at the floorplan and 67.2% once taps, clock trees and repair are in. The clockwise ring and notification
 enter on the west and leave on the east, and the counter-clockwise ones the reverse. The
 cluster ports are on the north. The register ring, clocks, resets, ``stop_id`` and scan
 are on the south, clear of the keep-out.
@@ -944,9 +944,11 @@ The floorplan sizes the core for the synthesized cells and the macros at 62% and
 and snaps its sides to 2.16 um, a common step of the rows and the macro pin tracks. On
 the netlist of run 001 this gave a core of 293.76 x 183.60 um (53,934 um2), with the
 cells and macros at 61.7% (run 002 in the run table). The netlist of run 017, with the
-receive, close and head-copy registers, gives a core of 295.92 x 185.76 um at 61.7%. Two columns of banks and a channel take 2 x 33.25 + 20 = 86.5 um on each side,
-which leaves 295.92 - 2 x 86.5 = 122.9 um in the centre for a reorder row of 8 x 8.36 =
-67 um. Two banks stacked take 168 of the 185.76 um height.
+receive, close and head-copy registers, gave a core of 295.92 x 185.76 um at 61.7%, and
+the frozen RTL of run 019 one of 295.92 x 183.60 um at 62.3%. Two columns of banks and a
+channel take 2 x 33.25 + 20 = 86.5 um on each side, which leaves 295.92 - 2 x 86.5 =
+122.9 um in the centre for a reorder row of 8 x 8.36 = 67 um. Two banks stacked take 168 of
+the 183.60 um height.
 
 The ports need 208 pins on each of the west and east edges, 390 on the north and 59 on
 the south. The north edge of 300.24 um leaves 0.77 um per pin, the least of the four.
