@@ -9,9 +9,9 @@ the run that covers each fix. Bench runs are named by their test (``+test=``), a
 them is also repeated from random register and memory contents by ``make bench-random``.
 Flow runs are named by their row in the run table.
 
-.. note:: Rows R6, R7, R8, R11 and S3 are covered only in part. The revision B bench run,
-   equivalence check and sign-off, the flat timing of two abutted stops and the routed
-   design are still to be made, and each row gets its result when its run is recorded.
+.. note:: Rows R6 and R7 are covered only in part, because the revision B bench run,
+   equivalence check and sign-off are still to be made. Each row gets its result when its
+   run is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,9 @@ Flow runs are named by their row in the run table.
      - READ_SHARED holds its bank two cycles in revision A already, so change 1 acts at
        E4. The base closes the loop with at least 100 ps of slack, with a spare group in
        the dispatcher.
-     - pick loop slack in the base sign-off, revision B sign-off. The placed base does not
-       reach the 100 ps yet.
+     - pick loop slack in the base: +174.0 ps in the flow's extraction and +196.9 ps on the
+       parasitics of the first routed layout's sign-off run (run 019, run 018). Revision B
+       sign-off is not made yet.
    * - R8
      - With 380 ps budgets each half of a hop may take 442 ps, so two abutted stops need
        884 ps against 822 ps.
@@ -95,7 +96,7 @@ Flow runs are named by their row in the run table.
        S3 and at 411 ps in and 511 ps out since the first routed pass, and the abutment
        stated in the integration notes
      - ring ports at 411 ps in and 511 ps out in the function-mode constraints. The flat timing of two
-       abutted stops is not built yet.
+       abutted stops passes at both corners (run 019: setup +135.3 ps, hold +18.6 ps).
    * - R9
      - A source with three snoops in a window takes three consecutive order positions.
        With two head entries the third waits for a macro read and the pick slips.
@@ -114,8 +115,9 @@ Flow runs are named by their row in the run table.
      - moderate
      - power estimate and grid sizing, RVT and LVT synthesis with SLVT only from repair,
        SRAM clock pins balanced with their flops
-     - static drop estimate of run 004 in the run table. The SLVT share and the clock
-       report wait for the routed design.
+     - static drop estimate of run 004 in the run table, sign-off drop of the routed design.
+       SLVT 20.3% of the instances and macro clock pins within the registers' spread
+       (341-373 against 341-392 ps at the slow corner), run 019.
    * - S1
      - A core acknowledges a back-invalidation late, after a newer request has put it
        back in the set for the same line. Applied to the set, the acknowledgment clears
@@ -143,7 +145,7 @@ Flow runs are named by their row in the run table.
        allowance included in the flat timing of two stops and stated in the integration
        notes
      - ring ports at 411 ps in and 511 ps out in the function-mode constraints. The flat timing of two
-       abutted stops is not built yet.
+       abutted stops passes at both corners (run 019: setup +135.3 ps, hold +18.6 ps).
    * - S4
      - The clear-owner flag is constant 0 in revision A, so synthesis can remove its
        registers and the bank logic behind them. Change 1 of revision B would then need

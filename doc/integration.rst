@@ -27,8 +27,12 @@ the link delay plus the clock skew between the hop registers of the two stops mu
 within 100 ps. The block's ring inputs are constrained at 411 ps and its outputs at 511 ps,
 which leaves 411 ps for the input half of a hop inside a stop, 311 ps for the output half
 and 100 ps for the link within the 822 ps of a hop. The input half holds the injection
-decision, while the output half is the hop register's wire to the port. The flat timing of two abutted stops, with 100 ps of external delay on the link, is
-the check of the hop. It is not built yet.
+decision, while the output half is the hop register's wire to the port. The flat timing of two abutted stops is the check of the hop (``make two-stop``). Two
+copies of the routed stop, each with its own extracted wires, are joined through link cells
+that carry the allowance: setup is timed with 60 ps of link delay and 40 ps of skew either
+way, hold with no link delay and the whole 100 ps as skew either way. On the layout of run
+019 the worst hop keeps +135.3 ps of setup at the slow corner and +18.6 ps of hold at the
+fast corner.
 
 Stop numbers
 ------------
