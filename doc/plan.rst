@@ -1056,13 +1056,13 @@ that takes ``second_pick_permit`` from its tie-high cell and drives it low while
 synchronized bit is 1. The bit gates the second pick at the loop's input, because gating
 lane 1's valid after the pick would still advance the order position by two and lose a
 snoop. The base closes the pick loop with at least 100 ps of setup slack for the spare
-gate and its wire, and a spare group sits inside the dispatcher. The placed base does not
-meet this margin yet.
+gate and its wire, and a spare group sits inside the dispatcher. The routed base of run 019
+keeps +174.0 ps in the flow's own extraction and +189.1 ps on the parasitics of its sign-off
+run, at the slow corner.
 
 The kept-net check (``scripts/check_kept_nets.py``) reads the synthesized netlist. It
 requires ``second_pick_permit`` to be driven by a tie-high cell and read, the clear_owner
 flag of each lane to be driven by a tie-low cell and read, and the E3 clear_owner
 register of every bank to stand and be read.
 
-.. note:: The pick loop's slack in the base and the spare cells used and left are entered
-   here after the base sign-off and the respin.
+.. note:: The spare cells used and left are entered here after the respin.

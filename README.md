@@ -9,55 +9,72 @@ cluster. The filter forwards each snoop to the cores that must see it and report
 decision to the response network. The same block is placed 16 times. Kit ASAP7,
 `core_clk` 1.18 GHz (847 ps), `cfg_clk` 200 MHz, 24 SRAM macros.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
 ## Targets and results
 
-Figures from run 017 of the run table (`runs/runs.csv`, flow of commit a543c0e), which
-the CI run of commit ea505e7 reproduced to the picosecond, and from the bench of that CI
-run. Placement timing uses ideal clocks: the clock tree and
-routing are not built yet, so no figure below is signed off.
+Figures from the routed layout of run 019 (`runs/019_second_routed_pass.rst`, flow of
+commit e3b25b3 and RTL of commit 77fac65) and from the whole sign-off run of that layout
+with the configuration of commit 5f3cdbb (`runs/signoff.csv`, excerpts in
+`runs/signoff/`). SIGNOFF_VERDICT_LINE
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | placed WNS -29.5 ps, TNS -5.4 ns | run 017 |
-| pick-loop setup slack (revision A) | at least 100 ps | +62.0 ps placed | run 017 |
-| hold, fast corner | 0 ps | -1.7 ps placed, before hold repair | run 017 |
+| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | SETUP_FIGURE | sign-off run |
+| hold, fast corner | 0 ps | HOLD_FIGURE | sign-off run |
+| pick-loop setup slack (revision A) | at least 100 ps | +120.6 ps placed, +174.0 ps routed (flow's extraction), +189.1 ps on the sign-off run's parasitics | run 019, `make pick-loop-signoff` |
+| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +135.3 ps at the slow corner, hold +18.6 ps at the fast corner, on every one of the 104 links each way | `make two-stop`, run 019 |
 | ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | `constraints/func.sdc` |
 | throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | bench runs `test=workload`, `forward_heavy`, `bursts` |
 | window close to decision | at most 8 cycles | 7 | bench run `test=directed` |
-| instances | about 80,000 | 71,075 placed, before clock tree and routing | run 017 |
-| synthesized cells | | 52,606 (first synthesis: 48,969) | runs 017, 001 |
+| instances | about 80,000 | 77,518 with 8,465 taps (69,029 cells and 24 macros without taps and fillers) | run 019 |
+| synthesized cells | | 52,414 (first synthesis: 48,969) | runs 019, 001 |
 | SRAM macros | 24 | 16 x 64x64 two-port, 8 x 256x256 single-port | |
-| utilization, aspect | 62%, about 1.6:1 | 61.7%, die 300.24 x 190.08 um | run 017 |
-| keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | clear (`make check-floorplan`) | run 017 |
-| spares | at least 1.5%, within 30 um | 1,558 (2.2%), farthest cell 28.7 um | run 017 |
-| scan | 16 chains | 15 on `core_clk` (702 to 704 flops), 1 on `cfg_clk` (130 flops) | run 017 |
-| SLVT share | at most 28% | 0% (SLVT is left to repair after the clock tree) | run 017 |
-| static IR drop | at most 3% per rail | not measured on a routed grid | |
-| equivalence | | synthesized and placed netlists equal to the RTL | `make equiv` |
+| utilization, aspect | starting 62%, about 1.6:1 | 62.3% at the floorplan, 67.2% of the core with cells, taps and macros at the end; die 300.24 x 187.92 um (1.60:1) | floorplan stage, `make check-layout`, run 019 |
+| keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | no cell, no signal wire or via below M6 | `make check-layout` |
+| signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | `make check-layout` |
+| spares | at least 1.5%, within 30 um | 1,558 (2.01%), farthest cell 29.0 um | `make check-layout` |
+| scan | 16 chains | 15 on `core_clk` (702 to 703 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | `make check-layout`, `make scan-sim` |
+| SLVT share | at most 28% | 20.3% of the instances without taps | `make check-layout` |
+| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 341-392 ps at all 10,575 sinks, 341-373 ps at the 40 macro clock pins; `cfg_clk` 188-194 ps | `make clock-report` |
+| static IR drop | at most 3% per rail | IR_FIGURE | sign-off run |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | `make xcheck` |
+| coverage | at least 90% of lines and of branches | COVERAGE_FIGURE | sign-off run |
+| mutants | 26 of 30, 14 of 20 in control logic | MUTANT_FIGURE | sign-off run |
+| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final` |
+
+## RTL freeze
+
+The RTL is frozen at commit 77fac65 (`rtl/` has not changed since). From now on an RTL
+change needs a reason from a report, a review finding or a failing test, named in its
+commit. For the frozen RTL the floorplan stage sizes the core for a starting utilization of
+62% at 1.6:1: 7,782 um2 of synthesized cells and 26,089 um2 of macros give a die of
+300.24 x 187.92 um and a core of 295.92 x 183.60 um (62.3%), with the keep-out at x = 100.06
+to 150.12 um, y = 0 to 40 um. Taps, the clock trees, repair and buffering bring the routed
+layout to 67.2%.
 
 ## Status
 
 Closed:
-- specification, interface, integration notes and design review (`doc/`);
+- specification, interface, integration notes and design review (`doc/`), with the
+  ordering models' findings in the specification;
 - RTL at full size with eight filter banks, the second-pick permission and the clear-owner
-  flags kept through synthesis for revision B;
-- testbench with reference model: ten runs pass, also from random register and memory contents;
-- synthesis, floorplan, scan swap, power grid, placement with spares and 16 scan chains;
-  placed WNS within 5% of the period;
-- `signoff run --early` on the placed design (PARTIAL, with lock, placement, sdc,
-  constrained and exceptions passing), the sign-off command's placement, macro and grid
-  checks on the placed design, the equivalence check of both netlists, and the project's
-  floorplan, scan, kept-net and slack checks.
+  flags kept for revision B;
+- testbench with reference model: twelve runs pass, also from random register and memory
+  contents; the bench checks that two snoops pair whenever the rules allow;
+- the flow from synthesis to GDS: floorplan, scan swap, power grid, placement with spares and
+  16 scan chains, clock trees, global and detailed routing with no router violation, an ECO
+  stage on extracted wires, fill, GDS and SPEF;
+- the project's own checks on the routed stop, each seen to fail on a bad input: layout
+  checks (SLVT, spares, utilization, keep-out, layers, pins, macros, chains), scan shift
+  simulation, four-state reset check, flat timing of two abutted stops, clock-tree report,
+  pick loop on the sign-off parasitics, kept nets, slack against the open list;
+- SIGNOFF_CLOSED_LINE
 
 Open (each stands in `signoff/pending` where the sign-off command judges it):
-- clock tree, routing, GDS and the whole sign-off run in both modes;
-- placed setup and hold slack are still negative with ideal clocks (listed);
-- the pick loop keeps +62 ps against the 100 ps that revision B needs;
-- the mutant check (see `signoff/pending` for its figure);
-- the flat timing of two abutted stops (the hop check with the 100 ps link allowance),
-  the SLVT, spare and IR scripts on a routed design, and the scan shift simulation;
+SIGNOFF_OPEN_LINES
+- `make signoff` as one command from a clean checkout has not been run; its parts were run
+  one by one on run 019;
 - revision B.
 
 The locked size limit (160,000 cells) is twice the specification's estimate of about 80,000
@@ -68,22 +85,23 @@ instances; `signoff/pending` records it, and the table above holds the design to
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/files.f` is the compile order, `rtl/models/` the behavioural models of the two SRAM macros |
-| `tb/` | the self-checking top-level testbench and its reference model (`tb/README.rst`) |
+| `tb/` | the self-checking top-level testbench and its reference model (`tb/README.rst`), the scan shift simulation (`tb/scan/`) and the four-state reset check (`tb/xcheck/`) |
 | `model/` | the two Murphi ordering models (`make model`, outside CI) |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching |
-| `scripts/` | the project's own checks (floorplan and scan, equivalence netlist, layout picture) |
+| `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final |
+| `scripts/` | the project's own checks: floorplan, routed layout, clock report, two-stop timing, pick loop, kept nets, slack, equivalence netlist, layout picture |
+| `tests/cases/` | the bad inputs on which each of the project's checks is seen to fail |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review, ordering models |
-| `runs/` | the run table `runs/runs.csv` and a record of each run that decided something |
+| `runs/` | the run table `runs/runs.csv`, the sign-off figures `runs/signoff.csv` with report excerpts in `runs/signoff/`, and a record of each run that decided something |
 | `tools/` | the make include and scripts that name the team's tools, with their versions (`tools/README.rst`) |
 
 ## Tools
 
 The flow needs the machine's synthesis, place-and-route, simulation and equivalence
-tools (see `tools/README.rst`), OpenROAD and OpenSTA, Verilator, Yosys, KLayout, and the
-`signoff` command, which is the project's sign-off: only its verdict `SIGNOFF PASS`
-counts as signed off. The ordering models need Debian's `rumur`.
+tools (see `tools/README.rst`), OpenROAD and OpenSTA, Verilator, Yosys, KLayout,
+ImageMagick, and the `signoff` command, which is the project's sign-off: only its verdict
+`SIGNOFF PASS` counts as signed off. The ordering models need Debian's `rumur`.
 
 ## Test
 
@@ -92,8 +110,11 @@ make ci
 ```
 
 runs what CI runs (`.ci/run` calls it on a clean checkout): the sign-off command's
-lock, design, bench and mutant checks, the flow at full size from synthesis through
-placement, `signoff run --early` on the placed design, the equivalence check of the
-synthesized and the placed netlist against the RTL, the project's floorplan and scan
-check (and its refusal of a bad placement), and the slack check against
-`signoff/pending`. `make bench` runs the testbench alone, `make model` the Murphi models.
+lock, design, bench and mutant checks; the flow at full size from synthesis to the final
+layout and its GDS; the equivalence check of the synthesized, placed and routed netlists
+against the RTL; `signoff run --early` on the placed design and the sign-off command's
+placement, macro and grid checks on it; the project's floorplan, kept-net, slack and
+routed-layout checks; the scan shift simulation and the four-state reset check, and the
+refusal of a bad input by each of the floorplan, scan and reset checks. `make signoff`
+runs the whole sign-off and then every project check on the routed stop. `make bench`
+runs the testbench alone, `make model` the Murphi models.
