@@ -16,12 +16,12 @@ decision to the response network. The same block is placed 16 times. Kit ASAP7,
 Figures from the routed layout of run 019 (`runs/019_second_routed_pass.rst`, flow of
 commit e3b25b3 and RTL of commit 77fac65) and from the whole sign-off run of that layout
 with the configuration of commit 5f3cdbb (`runs/signoff.csv`, excerpts in
-`runs/signoff/`). SIGNOFF_VERDICT_LINE
+`runs/signoff/`). That run was still going (timing audit, DRC, mutants) when this table was written; the checks that had ended all passed, and the run's verdict is given under Status once it ends.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | SETUP_FIGURE | sign-off run |
-| hold, fast corner | 0 ps | HOLD_FIGURE | sign-off run |
+| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +24.1 ps (functional mode; shift +654.2 ps) | sign-off run |
+| hold, fast corner | 0 ps | +6.4 ps (both modes) | sign-off run |
 | pick-loop setup slack (revision A) | at least 100 ps | +120.6 ps placed, +174.0 ps routed (flow's extraction), +189.1 ps on the sign-off run's parasitics | run 019, `make pick-loop-signoff` |
 | ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +135.3 ps at the slow corner, hold +18.6 ps at the fast corner, on every one of the 104 links each way | `make two-stop`, run 019 |
 | ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | `constraints/func.sdc` |
@@ -37,10 +37,10 @@ with the configuration of commit 5f3cdbb (`runs/signoff.csv`, excerpts in
 | scan | 16 chains | 15 on `core_clk` (702 to 703 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | `make check-layout`, `make scan-sim` |
 | SLVT share | at most 28% | 20.3% of the instances without taps | `make check-layout` |
 | clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 341-392 ps at all 10,575 sinks, 341-373 ps at the 40 macro clock pins; `cfg_clk` 188-194 ps | `make clock-report` |
-| static IR drop | at most 3% per rail | IR_FIGURE | sign-off run |
+| static IR drop | at most 3% per rail | 2.40% (VDD, 16.8 mV) | sign-off run |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | `make xcheck` |
-| coverage | at least 90% of lines and of branches | COVERAGE_FIGURE | sign-off run |
-| mutants | 26 of 30, 14 of 20 in control logic | MUTANT_FIGURE | sign-off run |
+| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches (sign-off run of run 018) | sign-off run |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 with the bench of e37058d (`signoff --only mutants`) | sign-off run |
 | equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final` |
 
 ## RTL freeze
@@ -69,10 +69,10 @@ Closed:
   checks (SLVT, spares, utilization, keep-out, layers, pins, macros, chains), scan shift
   simulation, four-state reset check, flat timing of two abutted stops, clock-tree report,
   pick loop on the sign-off parasitics, kept nets, slack against the open list;
-- SIGNOFF_CLOSED_LINE
+- the sign-off command's checks that have ended on run 019: lock, size, design, structure, placement, grid, equivalence, LVS, parasitics, electrical, slack, corners, crossings, rtl, macros, coverage, power, routing, gate simulation and IR drop.
 
 Open (each stands in `signoff/pending` where the sign-off command judges it):
-SIGNOFF_OPEN_LINES
+- the verdict of the whole sign-off run of run 019 (timing audit, DRC and mutants still running when this was written);
 - `make signoff` as one command from a clean checkout has not been run; its parts were run
   one by one on run 019;
 - revision B.
