@@ -69,13 +69,15 @@ set_output_delay {*}$cfg -max 2500 $reg_outputs
 set_output_delay {*}$cfg -min 0 $reg_outputs
 
 # cfg_clk: strap
-# the register ring reads the strap on cfg_clk as well, so it gets a budget on each clock. Each
-# budget holds only for its own clock's registers, since the strap is static and never crosses
+# the register ring reads the strap on cfg_clk as well, so it gets a budget on each clock
 set strap [get_ports stop_id*]
 set_input_delay {*}$cfg -max 2500 -add_delay $strap
 set_input_delay {*}$cfg -min 0 -add_delay $strap
-set_false_path -from [get_clocks core_clk] -through $strap -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through $strap -to [get_clocks core_clk]
+# the strap is static while core_rst_n is high, so its paths into the other clock's registers
+# keep a bound of one cfg_clk period in place of the crossing bound below, which the other
+# clock's input delay alone would break
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -through $strap -to [get_clocks cfg_clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $strap -to [get_clocks core_clk]
 
 # cfg_clk: reset
 set_input_delay {*}$cfg -max 2500 [get_ports cfg_rst_n]
