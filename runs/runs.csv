@@ -14,4 +14,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 015_inject_head_precompute,placement,-128.4,-26858,1.4,,,10236,,RTL of 8b98e2a
 016_registered_head_copies,placement,-53.0,-9309,-3.1,,,,,RTL of d33ba72
 017_ring_lane_module,placement,-29.5,-5388,-1.7,,,9423,71075,a543c0e
-018_first_routed_pass,final,20.5,0,10.1,0,0,,77607,77fac65 RTL; flow of 9be933d
+018_first_routed_pass,final,20.5,0,10.1,0,0,10141,77607,77fac65 RTL; flow 9be933d
+019_second_routed_pass,final,19.6,0,9.3,0,0,10148,77518,77fac65 RTL; flow e3b25b3
+020_strap_bound,final,2.4,0,7.1,0,0,10249,79175,7a4af64

@@ -1,0 +1,41 @@
+Strap crossings bounded
+=======================
+
+The constraints of 7a4af64 bound the strap's paths into the other clock's registers by one
+``cfg_clk`` period, where the layout of run 019 had them false-pathed, which sign-off's
+constrained check refused (crossings without a bound). Synthesis reads the functional
+constraints, so the netlist and everything after it were built again: 52,258 cells after
+synthesis against 52,414, the same outline (die 300.24 x 187.92 um, 62.34% at the
+floorplan) and the same flow as run 019.
+
+============================== ============ ============ ============ ============
+Figure                         placement    clock tree   global route final
+============================== ============ ============ ============ ============
+Setup WNS, slow corner         -1.8 ps      +5.5 ps      +1.2 ps      +2.4 ps
+Setup TNS                      -4.0 ps      0            0            0
+Hold WNS, fast corner          -2.6 ps      +10.0 ps     +10.2 ps     +7.1 ps
+Pick loop slack                +93.0 ps     +153.5 ps    +162.1 ps    +148.1 ps
+Instances (with taps)          70,712       74,469       79,175       79,175
+============================== ============ ============ ============ ============
+
+Detailed routing took 83 s on 8 threads with no violation. The ECO stage found setup at
+-1.0 ps on extracted wires (TNS -1.2 ps) and no pin over a limit, and its repair brought
+setup to +2.4 ps. The ``core_clk`` tree has a latency of 376-399 ps, ``cfg_clk`` 258-260 ps.
+This layout keeps 17 ps less setup slack than run 019 after extraction. No whole sign-off
+run has been made on it yet.
+
+=========================== ===========================================================
+Check                       Result
+=========================== ===========================================================
+``make check-layout``       all pass: SLVT 21.0% without taps, spares 1.97% and 29.0 um,
+                            utilization 67.3%, keep-out clear, layers M2 to M7, 16 chains
+                            (702 to 704 flops and 130)
+``make scan-sim``           SCAN PASS, 16 chains, 1,424 shift cycles
+``make xcheck``             XCHECK PASS on the RTL and the routed netlist
+``make equiv-final``        EQUIVALENT, ``scan_en`` held at 0
+``make clock-report``       ``core_clk`` 357.8-405.0 ps at the slow corner (macro pins
+                            367.7-394.9 ps), 199.8-232.5 ps at the fast corner
+``make two-stop``           PASS: worst hop setup +131.2 ps (slow), hold +27.8 ps (fast)
+early sign-off              on the placed design of run 019 with these constraints:
+                            constrained 19 of 19, exceptions and sdc pass
+=========================== ===========================================================

@@ -13,35 +13,38 @@ decision to the response network. The same block is placed 16 times. Kit ASAP7,
 
 ## Targets and results
 
-Figures from the routed layout of run 019 (`runs/019_second_routed_pass.rst`, flow of
-commit e3b25b3 and RTL of commit 77fac65) and from the whole sign-off run of that layout
-with the configuration of commit 5f3cdbb (`runs/signoff.csv`, excerpts in
-`runs/signoff/`). That run was still going (timing audit, DRC, mutants) when this table was written; the checks that had ended all passed, and the run's verdict is given under Status once it ends.
+Two runs give the figures. The layout figures come from run 020 of the run table
+(`runs/020_strap_bound.rst`), the layout that this commit builds (flow and constraints of
+commit 7a4af64, RTL of 77fac65). The whole sign-off run was made on run 019
+(`runs/019_second_routed_pass.rst`, flow of e3b25b3, sign-off configuration of 5f3cdbb),
+whose constraints differ from the present ones only in the bound on the strap's crossings;
+its figures are in `runs/signoff.csv` and excerpts in `runs/signoff/run_019.txt`.
+The sign-off run of run 019 was still in its timing audit when this table was written; the checks that had ended passed, and its verdict is given under Status once it ends.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +24.1 ps (functional mode; shift +654.2 ps) | sign-off run |
-| hold, fast corner | 0 ps | +6.4 ps (both modes) | sign-off run |
-| pick-loop setup slack (revision A) | at least 100 ps | +120.6 ps placed, +174.0 ps routed (flow's extraction), +189.1 ps on the sign-off run's parasitics | run 019, `make pick-loop-signoff` |
-| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +135.3 ps at the slow corner, hold +18.6 ps at the fast corner, on every one of the 104 links each way | `make two-stop`, run 019 |
+| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +2.4 ps in the flow's extraction (run 020); +24.1 ps in the sign-off run of run 019 (shift mode +654.2 ps) | run 020; sign-off run of run 019 |
+| hold, fast corner | 0 ps | +7.1 ps (run 020); +6.4 ps in the sign-off run of run 019 | run 020; sign-off run of run 019 |
+| pick-loop setup slack (revision A) | at least 100 ps | +93.0 ps placed, +148.1 ps routed (run 020); +189.1 ps on the sign-off parasitics of run 019 | runs 020, 019, `make pick-loop-signoff` |
+| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +131.2 ps at the slow corner, hold +27.8 ps at the fast corner, on all 104 links each way (run 019: +135.3 ps and +18.6 ps) | `make two-stop` |
 | ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | `constraints/func.sdc` |
 | throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | bench runs `test=workload`, `forward_heavy`, `bursts` |
 | window close to decision | at most 8 cycles | 7 | bench run `test=directed` |
-| instances | about 80,000 | 77,518 with 8,465 taps (69,029 cells and 24 macros without taps and fillers) | run 019 |
-| synthesized cells | | 52,414 (first synthesis: 48,969) | runs 019, 001 |
+| instances | about 80,000 | 79,175 with 8,465 taps (70,686 cells and 24 macros without taps and fillers) | run 020 |
+| synthesized cells | | 52,258 (first synthesis: 48,969) | runs 020, 001 |
 | SRAM macros | 24 | 16 x 64x64 two-port, 8 x 256x256 single-port | |
-| utilization, aspect | starting 62%, about 1.6:1 | 62.3% at the floorplan, 67.2% of the core with cells, taps and macros at the end; die 300.24 x 187.92 um (1.60:1) | floorplan stage, `make check-layout`, run 019 |
+| utilization, aspect | starting 62%, about 1.6:1 | 62.3% at the floorplan, 67.3% of the core with cells, taps and macros at the end; die 300.24 x 187.92 um (1.60:1) | floorplan stage, `make check-layout`, run 020 |
 | keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | no cell, no signal wire or via below M6 | `make check-layout` |
 | signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | `make check-layout` |
-| spares | at least 1.5%, within 30 um | 1,558 (2.01%), farthest cell 29.0 um | `make check-layout` |
-| scan | 16 chains | 15 on `core_clk` (702 to 703 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | `make check-layout`, `make scan-sim` |
-| SLVT share | at most 28% | 20.3% of the instances without taps | `make check-layout` |
-| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 341-392 ps at all 10,575 sinks, 341-373 ps at the 40 macro clock pins; `cfg_clk` 188-194 ps | `make clock-report` |
-| static IR drop | at most 3% per rail | 2.40% (VDD, 16.8 mV) | sign-off run |
+| spares | at least 1.5%, within 30 um | 1,558 (1.97%), farthest cell 29.0 um | `make check-layout` |
+| scan | 16 chains | 15 on `core_clk` (702 to 704 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | `make check-layout`, `make scan-sim` |
+| SLVT share | at most 28% | 21.0% of the instances without taps | `make check-layout` |
+| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 357.8-405.0 ps at all 10,575 sinks, 367.7-394.9 ps at the 40 macro clock pins; `cfg_clk` 225.3-239.4 ps | `make clock-report` |
+| static IR drop | at most 3% per rail | 2.40% (VDD, 16.8 mV, run 019) | sign-off run of run 019 |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | `make xcheck` |
-| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches (sign-off run of run 018) | sign-off run |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 with the bench of e37058d (`signoff --only mutants`) | sign-off run |
-| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final` |
+| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches (sign-off run of run 018) | sign-off run of run 019 |
+| mutants | 26 of 30, 14 of 20 in control logic | mutant check passed in the sign-off run of run 019 (29 of 30 and 19 of 20 in `signoff --only mutants` on the same bench) | sign-off run of run 019 |
+| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final`, run 020 |
 
 ## RTL freeze
 
