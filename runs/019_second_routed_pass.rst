@@ -42,9 +42,23 @@ Check                       Result
 =========================== ===========================================================
 
 The whole sign-off run of this layout, with the configuration of 5f3cdbb (three times the
-tools' time-outs), passed every check that had ended by its timing audit: lock, size, design,
-structure, placement, grid, equivalence, LVS, parasitics, electrical (no pin over a limit,
-every port buffered), slack (setup +24.1 ps, hold +6.4 ps), corners, crossings, rtl, macros,
-coverage, power, routing, gate simulation, IR drop (2.40%), DRC and mutants. Its excerpts
-are in ``runs/signoff/run_019.txt`` once it ends. The pick loop on its slow-corner
-parasitics keeps +189.1 ps (``make pick-loop-signoff``).
+tools' time-outs), took 8,519 s and ended SIGNOFF FAIL: 27 checks passed and one failed.
+Among those that passed: slack in both modes at the three corners (setup +24.1 ps, hold
++6.4 ps), clocks (the 1,421 port registers of ``core_clk`` within 17.0 ps of the mean, 42.4 ps
+allowed; clock slew 27.9 ps at typical), electrical (no pin over a limit, every port
+buffered), DRC (no marker), LVS, IR drop 2.54%, gate simulation, equivalence, coverage (100%
+of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control logic). The timing
+audit, which searches from each of the 866 ports before and after the exceptions, took
+about two hours in each mode. The failure::
+
+  FAIL  constrained  17 of 19 items passed
+        fail crossings/func: core_clk to cfg_clk: no bound on the paths to
+        registers.packet_match/D, registers.reg_ring_out[0]/D and 4 more; cfg_clk to core_clk:
+        no bound on the paths to stop_id_core[0]/D, stop_id_core[1]/D and 2 more
+        fail crossings/shift: the same
+
+The strap's paths into the other clock's registers had been false-pathed to remove their
+budget from the crossing bound, which also removed every bound on them. The constraints of
+7a4af64 bound them by one ``cfg_clk`` period instead (run 020). The pick loop on this run's
+slow-corner parasitics keeps +189.1 ps (``make pick-loop-signoff``). Excerpts are in
+``runs/signoff/run_019.txt`` and the figures in ``runs/signoff.csv``.

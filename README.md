@@ -19,7 +19,8 @@ commit 7a4af64, RTL of 77fac65). The whole sign-off run was made on run 019
 (`runs/019_second_routed_pass.rst`, flow of e3b25b3, sign-off configuration of 5f3cdbb),
 whose constraints differ from the present ones only in the bound on the strap's crossings;
 its figures are in `runs/signoff.csv` and excerpts in `runs/signoff/run_019.txt`.
-The sign-off run of run 019 was still in its timing audit when this table was written; the checks that had ended passed, and its verdict is given under Status once it ends.
+That run ended SIGNOFF FAIL with 27 checks passed and one failed: constrained, on the strap's
+crossings, whose bound the present constraints restore (see Status).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -40,10 +41,10 @@ The sign-off run of run 019 was still in its timing audit when this table was wr
 | scan | 16 chains | 15 on `core_clk` (702 to 704 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | `make check-layout`, `make scan-sim` |
 | SLVT share | at most 28% | 21.0% of the instances without taps | `make check-layout` |
 | clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 357.8-405.0 ps at all 10,575 sinks, 367.7-394.9 ps at the 40 macro clock pins; `cfg_clk` 225.3-239.4 ps | `make clock-report` |
-| static IR drop | at most 3% per rail | 2.40% (VDD, 16.8 mV, run 019) | sign-off run of run 019 |
+| static IR drop | at most 3% per rail | 2.54% (run 019) | sign-off run of run 019 |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | `make xcheck` |
-| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches (sign-off run of run 018) | sign-off run of run 019 |
-| mutants | 26 of 30, 14 of 20 in control logic | mutant check passed in the sign-off run of run 019 (29 of 30 and 19 of 20 in `signoff --only mutants` on the same bench) | sign-off run of run 019 |
+| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches (run 019) | sign-off run of run 019 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (run 019) | sign-off run of run 019 |
 | equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final`, run 020 |
 
 ## RTL freeze
@@ -72,12 +73,20 @@ Closed:
   checks (SLVT, spares, utilization, keep-out, layers, pins, macros, chains), scan shift
   simulation, four-state reset check, flat timing of two abutted stops, clock-tree report,
   pick loop on the sign-off parasitics, kept nets, slack against the open list;
-- the sign-off command's checks that have ended on run 019: lock, size, design, structure, placement, grid, equivalence, LVS, parasitics, electrical, slack, corners, crossings, rtl, macros, coverage, power, routing, gate simulation and IR drop.
+- the whole sign-off run on run 019 in both modes at the slow, typical and fast corners:
+  27 checks pass, among them slack (setup +24.1 ps, hold +6.4 ps), clocks (port registers
+  within 17 ps of the mean, clock slew 27.9 ps at typical), electrical, DRC, LVS, IR drop,
+  gate simulation, equivalence, coverage and mutants.
 
 Open (each stands in `signoff/pending` where the sign-off command judges it):
-- the verdict of the whole sign-off run of run 019 (timing audit, DRC and mutants still running when this was written);
+- the sign-off run of run 019 failed its constrained check on the strap's crossings
+  (crossings/func and crossings/shift: no bound on the paths from `stop_id` into
+  `registers.packet_match`, `registers.reg_ring_out[*]` and `stop_id_core[*]`), because the
+  constraints then false-pathed them. Commit 7a4af64 bounds them by one `cfg_clk` period, and
+  the early run passes constrained with it, but the whole run has not been made on the
+  layout of those constraints (run 020), so it carries no pending row;
 - `make signoff` as one command from a clean checkout has not been run; its parts were run
-  one by one on run 019;
+  one by one;
 - revision B.
 
 The locked size limit (160,000 cells) is twice the specification's estimate of about 80,000
