@@ -21,8 +21,10 @@ Instances (with taps)          70,712       74,469       79,175       79,175
 Detailed routing took 83 s on 8 threads with no violation. The ECO stage found setup at
 -1.0 ps on extracted wires (TNS -1.2 ps) and no pin over a limit, and its repair brought
 setup to +2.4 ps. The ``core_clk`` tree has a latency of 376-399 ps, ``cfg_clk`` 258-260 ps.
-This layout keeps 17 ps less setup slack than run 019 after extraction. No whole sign-off
-run has been made on it yet.
+This layout keeps 17 ps less setup slack than run 019 after extraction. A build from a clean
+clone of commit 87c0786 reproduced every figure above to the picosecond and
+passed the slack, layout, scan and reset checks. No whole sign-off run has been made on it
+yet.
 
 =========================== ===========================================================
 Check                       Result
