@@ -224,11 +224,13 @@ signoff-placed: | $(PLACE_DONE)
 	  --out build/signoff_placed
 
 # the whole sign-off of the routed stop, then the project's own checks on it; every check runs,
-# and the target fails at the end if any failed or could not run
+# and the target fails at the end if any failed or could not run; SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: | $(FINAL_DONE)
 	@failed=""; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	for target in equiv-final scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
