@@ -28,6 +28,7 @@ GROUTE_HASH := $(call hash,flow/groute.tcl flow/netlist_queries.tcl flow/librari
 DROUTE_HASH := $(call hash,flow/droute.tcl flow/libraries.tcl,$(GROUTE_HASH))
 ECO_HASH := $(call hash,flow/eco.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(DROUTE_HASH))
 FINAL_HASH := $(call hash,flow/final.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(ECO_HASH))
+VIEWS_HASH := $(call hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(FINAL_HASH))
 EARLY_HASH := $(call hash,constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml design.json),$(PLACE_HASH))
 EQUIV_HASH := $(call hash,scripts/equiv_netlist.tcl,$(PLACE_HASH))
 EQUIV_FINAL_HASH := $(call hash,scripts/equiv_netlist.tcl,$(FINAL_HASH))
@@ -43,13 +44,15 @@ GROUTE_DONE := $(BUILD)/groute/done.$(GROUTE_HASH)
 DROUTE_DONE := $(BUILD)/droute/done.$(DROUTE_HASH)
 ECO_DONE := $(BUILD)/eco/done.$(ECO_HASH)
 FINAL_DONE := $(BUILD)/final/done.$(FINAL_HASH)
+VIEWS := build/views
+VIEWS_DONE := $(VIEWS)/done.$(VIEWS_HASH)
 EARLY_DONE := build/signoff_early/done.$(EARLY_HASH)
 EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
 EQUIV_FINAL_DONE := $(BUILD)/equiv_final/done.$(EQUIV_FINAL_HASH)
 CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
 
-.PHONY: all synth floorplan place cts groute droute eco final early equiv equiv-final check-floorplan check-floorplan-refuses image image-final
-all: final
+.PHONY: all synth floorplan place cts groute droute eco final views check-views check-views-refuses early equiv equiv-final check-floorplan check-floorplan-refuses image image-final
+all: final views
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -59,6 +62,7 @@ groute: $(GROUTE_DONE)
 droute: $(DROUTE_DONE)
 eco: $(ECO_DONE)
 final: $(FINAL_DONE)
+views: $(VIEWS_DONE)
 early: $(EARLY_DONE)
 equiv: $(EQUIV_DONE)
 equiv-final: $(EQUIV_FINAL_DONE)
@@ -131,6 +135,37 @@ $(FINAL_DONE): | $(ECO_DONE)
 	$(call BACK_END_STAGE,final,eco)
 	cat $(BUILD)/final/final.txt
 	touch $@
+
+# hand-off views of the routed stop, one session for each corner and mode; the timing models are
+# written from the constraints without their input drivers
+VIEW_SESSION = INPUT_DB=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef $(PNR_RUN) flow/views.tcl
+
+$(VIEWS_DONE): | $(FINAL_DONE)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
+	CORNER=slow SDC=constraints/func.sdc WRITE_SDC=$(VIEWS)/$(TOP)_func.sdc LEF=$(VIEWS)/$(TOP).lef \
+	  $(VIEW_SESSION) > $(VIEWS)/logs/func.log 2>&1 || { tail -n 20 $(VIEWS)/logs/func.log; exit 1; }
+	CORNER=slow SDC=constraints/shift.sdc WRITE_SDC=$(VIEWS)/$(TOP)_shift.sdc \
+	  $(VIEW_SESSION) > $(VIEWS)/logs/shift.log 2>&1 || { tail -n 20 $(VIEWS)/logs/shift.log; exit 1; }
+	for mode in func shift; do \
+	  sed '/set_driving_cell/d' constraints/$$mode.sdc > $(VIEWS)/logs/model_$$mode.sdc; \
+	  for corner in slow fast; do \
+	    CORNER=$$corner SDC=$(VIEWS)/logs/model_$$mode.sdc LIBERTY=$(VIEWS)/$(TOP)_$${mode}_$$corner.lib \
+	      $(VIEW_SESSION) > $(VIEWS)/logs/model_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/logs/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	touch $@
+
+check-views: | $(VIEWS_DONE)
+	python3 scripts/check_views.py $(VIEWS) $(BUILD)/final/$(TOP).def constraints
+
+# the check must refuse an abstract that lost a pin
+check-views-refuses: | $(VIEWS_DONE)
+	rm -rf build/tests/views_pin_dropped && mkdir -p build/tests
+	cp -r $(VIEWS) build/tests/views_pin_dropped
+	python3 tests/cases/views_pin_dropped.py $(VIEWS)/$(TOP).lef build/tests/views_pin_dropped/$(TOP).lef
+	! python3 scripts/check_views.py build/tests/views_pin_dropped $(BUILD)/final/$(TOP).def constraints > build/tests/views_pin_dropped.txt
+	grep -E '^check lef_pins +FAIL' build/tests/views_pin_dropped.txt
 
 $(EARLY_DONE): | $(PLACE_DONE)
 	rm -rf build/signoff_early
@@ -231,7 +266,7 @@ SIGNOFF_ARGS ?=
 signoff: | $(FINAL_DONE)
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for target in equiv-final scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff; do \
+	for target in equiv-final check-views scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -252,10 +287,11 @@ ci:
 	$(MAKE) tool-check
 	$(MAKE) signoff-function
 	$(MAKE) final
+	$(MAKE) views check-views check-views-refuses
 	$(MAKE) check-kept check-floorplan check-floorplan-refuses check-slack
 	$(MAKE) equiv equiv-final
 	$(MAKE) early
 	$(MAKE) signoff-placed
 	$(MAKE) check-layout
 	$(MAKE) scan-sim scan-sim-refuses xcheck xcheck-refuses
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 19 passed, 0 failed"

@@ -105,7 +105,7 @@ connects to them from above. The static drop in the block, at most 3% per rail, 
 counted from these pins. The drop in the chip up to the pins adds to it, so the chip
 budget must leave these 3% to the block.
 
-The block is 300.24 x 187.92 um, the outline of the frozen RTL (run 019 in the run
+The block is 300.24 x 187.92 um, the outline of the frozen RTL (runs 019 and 020 in the run
 table). It leaves a keep-out of 50 x 40 um on its south edge,
 its west side one third of the block width from the south-west corner, for one of the
 chip process and thermal monitors. In block coordinates it spans x = 100.06 to 150.12 um
@@ -126,4 +126,41 @@ The block has 16 scan chains, chains 0 to 14 on ``core_clk`` and chain 15 on
 ASAP7 scan flops have only a QN output, so the chains invert. Patterns must be made from
 the netlist of the block.
 
-.. note:: The length of each chain is entered here after the chains are stitched.
+The chains are stitched by location after the first global placement. In the routed stop
+(run 020) chains 0 to 14 hold 702 to 704 flops each and chain 15 holds 130.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed stop to ``build/views``, and ``make
+check-views`` compares their pins, size and clocks with the routed netlist, the DEF and the
+constraints.
+
+=============================== ===========================================================
+File                            Contents
+=============================== ===========================================================
+``srs_stop.gds``                layout, with the kit's cells merged; the two memory macros
+                                are empty cells of their own names, so the chip's merge must
+                                bring their layouts
+``srs_stop.lef``                abstract: signal pins on M4 and M5, VDD and VSS on the M7
+                                straps, and the drawn shapes of each layer as obstructions,
+                                so that the keep-out stays open below M6
+``srs_stop.v``                  routed netlist, with the clock trees, scan chains, taps and
+                                fillers
+``srs_stop.spef``               parasitics extracted from the routed layout
+``srs_stop_func.sdc``,          constraints of each mode as the timer reads them, with the
+``srs_stop_shift.sdc``          port budgets written out against a register's clock pin
+``srs_stop_func_slow.lib``,     timing models of each mode at the slow (SS) and fast (FF)
+``srs_stop_func_fast.lib``,     corners, in ps and fF
+``srs_stop_shift_slow.lib``,
+``srs_stop_shift_fast.lib``
+=============================== ===========================================================
+
+Each timing model is written in a session that loads only its own corner, because with both
+loaded the fast model takes the slow clock-to-output delays and hides hold misses at the
+chip level. The models are written from the constraints without ``set_driving_cell``, so
+that the arcs from the clock ports do not contain the driver's delay. The writer leaves out
+exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block's own
+timing on the strap and reset paths. The memory macros have typical views only, so every
+figure through them is an estimate with a 10% derate. The ring hop between two stops is
+timed flat from the netlist and SPEF (``make two-stop``), not from the models.

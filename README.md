@@ -100,8 +100,8 @@ instances; `signoff/pending` records it, and the table above holds the design to
 | `tb/` | the self-checking top-level testbench and its reference model (`tb/README.rst`), the scan shift simulation (`tb/scan/`) and the four-state reset check (`tb/xcheck/`) |
 | `model/` | the two Murphi ordering models (`make model`, outside CI) |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final |
-| `scripts/` | the project's own checks: floorplan, routed layout, clock report, two-stop timing, pick loop, kept nets, slack, equivalence netlist, layout picture |
+| `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final, and the hand-off views (`make views`, described in the integration notes) |
+| `scripts/` | the project's own checks: floorplan, routed layout, clock report, two-stop timing, pick loop, kept nets, slack, hand-off views, equivalence netlist, layout picture |
 | `tests/cases/` | the bad inputs on which each of the project's checks is seen to fail |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review, ordering models |
@@ -126,7 +126,8 @@ lock, design, bench and mutant checks; the flow at full size from synthesis to t
 layout and its GDS; the equivalence check of the synthesized, placed and routed netlists
 against the RTL; `signoff run --early` on the placed design and the sign-off command's
 placement, macro and grid checks on it; the project's floorplan, kept-net, slack and
-routed-layout checks; the scan shift simulation and the four-state reset check, and the
-refusal of a bad input by each of the floorplan, scan and reset checks. `make signoff`
+routed-layout checks; the hand-off views (GDS, LEF, Liberty by mode and corner, netlist,
+SPEF, SDC) with their check; the scan shift simulation and the four-state reset check, and the
+refusal of a bad input by each of the floorplan, view, scan and reset checks. `make signoff`
 runs the whole sign-off and then every project check on the routed stop. `make bench`
 runs the testbench alone, `make model` the Murphi models.
