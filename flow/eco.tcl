@@ -4,6 +4,11 @@ set out_dir $::env(OUT_DIR)
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
+
+# the port budgets count from a register near the mean clock arrival, which is chosen when the
+# constraints are read; read after extraction, as sign-off does, they pick the same register
+set rules $::platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 read_flow_constraints $::env(SDC)
 # a limit on the outputs' slew, which the constraints leave to the receiving stop
 set_max_transition 80 [all_outputs]
@@ -17,9 +22,9 @@ set loop_flops [pick_loop_flops [get_cells dispatch.*]]
 set_max_delay [expr {847 - 25 - 100}] -from $loop_flops -to $loop_flops
 
 # repair on extracted wires
-# each round sizes and buffers the misses, routes the touched nets again and extracts
-set rules $::platform/rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+# each round sizes and buffers the misses, routes the touched nets again and extracts. Sign-off's
+# extraction read hold up to 3 ps worse than the flow's (run 019), hence the margin.
+repair_routed_timing -rounds 3 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 set violations [finish_route]
 puts "route violations left: $violations"

@@ -30,6 +30,8 @@ write_gds -tech $::platform/KLayout/asap7.lyt -allow_empty {fake.*} \
 set rules $::platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 write_spef $out_dir/srs_stop.spef
+# read again after extraction, so that the port budgets count from the register that sign-off takes
+read_flow_constraints $::env(SDC)
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $out_dir/setup_paths.txt
 path_families $out_dir/setup_families.txt
