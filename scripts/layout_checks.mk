@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 OPENROAD ?= openroad
 DEF ?= build/flow/final/srs_stop.def
-SPEF ?=
+# the clock report reads the routed layout's parasitics; give SPEF= for a layout without them
+SPEF ?= build/flow/final/srs_stop.spef
 LAYOUT_CHECKS := build/layout_checks
 CLOCK_REPORT := build/clock_report
 
