@@ -23,8 +23,19 @@ Detailed routing took 83 s on 8 threads with no violation. The ECO stage found s
 setup to +2.4 ps. The ``core_clk`` tree has a latency of 376-399 ps, ``cfg_clk`` 258-260 ps.
 This layout keeps 17 ps less setup slack than run 019 after extraction. A build from a clean
 clone of commit 87c0786 reproduced every figure above to the picosecond and
-passed the slack, layout, scan and reset checks. No whole sign-off run has been made on it
-yet.
+passed the slack, layout, scan and reset checks.
+
+``make signoff`` from a clean clone of 9855fba rebuilt this layout bit for bit and ran the
+whole sign-off on it (about 2 hours 10 minutes). It ended SIGNOFF FAIL with 26 checks
+passed, constrained among them, and two failed by small margins: slack (hold -1.2 ps at the
+slow, -1.9 ps at the typical and -1.1 ps at the fast corner, at two input-port endpoints) and
+electrical (two loads of lane 1's clear-owner buffer at 0.3244 and 0.3222 ns against
+0.32 ns). Setup was +8.9 ps, power 205.7 mW. Excerpts are in ``runs/signoff/run_020.txt``;
+the causes and fixes are in ``runs/021_port_reference.rst`` and
+``runs/022_clear_owner_tree.rst``. The project's checks that the target runs after it
+passed on this layout: equivalence, scan shift, reset check, layout checks, clock report,
+two-stop timing and the pick loop on the run's own parasitics (+160.1 ps). The target took
+about three hours and failed on the sign-off run alone.
 
 =========================== ===========================================================
 Check                       Result

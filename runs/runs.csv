@@ -17,3 +17,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 018_first_routed_pass,final,20.5,0,10.1,0,0,10141,77607,77fac65 RTL; flow 9be933d
 019_second_routed_pass,final,19.6,0,9.3,0,0,10148,77518,77fac65 RTL; flow e3b25b3
 020_strap_bound,final,2.4,0,7.1,0,0,10249,79175,7a4af64
+021_port_reference,final,11.0,0,10.1,0,0,10181,78363,uncommitted flow on a79dac1
+022_clear_owner_tree,final,0.9,0,10.1,0,0,10186,78856,e6cd5e7
