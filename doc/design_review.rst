@@ -4,7 +4,8 @@ Design review
 
 Rows R1 to R11 are the faults found in the plan before design work, each shown by a
 failing case, with the fix now in "Snoop ring stop specification". Rows S1 to S4 are
-further cases found by reading the plan against the requirements. The last column names
+further cases found by reading the plan against the requirements. Row S5 was found by a
+trial of the revision B ECO on the routed base of run 022, and is still open. The last column names
 the run that covers each fix. Bench runs are named by their test (``+test=``), and each of
 them is also repeated from random register and memory contents by ``make bench-random``.
 Flow runs are named by their row in the run table.
@@ -85,9 +86,8 @@ Flow runs are named by their row in the run table.
      - READ_SHARED holds its bank two cycles in revision A already, so change 1 acts at
        E4. The base closes the loop with at least 100 ps of slack, with a spare group in
        the dispatcher.
-     - pick loop slack in the base: +174.0 ps in the flow's extraction and +196.9 ps on the
-       parasitics of the first routed layout's sign-off run (run 019, run 018). Revision B
-       sign-off is not made yet.
+     - pick loop slack in the base: +171.5 ps in the flow's extraction and +182.0 ps on the
+       parasitics of its sign-off run (run 022). Revision B sign-off is not made yet.
    * - R8
      - With 380 ps budgets each half of a hop may take 442 ps, so two abutted stops need
        884 ps against 822 ps.
@@ -96,7 +96,7 @@ Flow runs are named by their row in the run table.
        S3 and at 411 ps in and 511 ps out since the first routed pass, and the abutment
        stated in the integration notes
      - ring ports at 411 ps in and 511 ps out in the function-mode constraints. The flat timing of two
-       abutted stops passes at both corners (run 019: setup +135.3 ps, hold +18.6 ps).
+       abutted stops passes at both corners (run 022: setup +115.9 ps, hold +20.4 ps).
    * - R9
      - A source with three snoops in a window takes three consecutive order positions.
        With two head entries the third waits for a macro read and the pick slips.
@@ -116,8 +116,8 @@ Flow runs are named by their row in the run table.
      - power estimate and grid sizing, RVT and LVT synthesis with SLVT only from repair,
        SRAM clock pins balanced with their flops
      - static drop estimate of run 004 in the run table, sign-off drop of the routed design.
-       SLVT 20.3% of the instances and macro clock pins within the registers' spread
-       (341-373 against 341-392 ps at the slow corner), run 019.
+       SLVT 20.5% of the instances and macro clock pins within the registers' spread
+       (369-398 against 359-411 ps at the slow corner), run 022.
    * - S1
      - A core acknowledges a back-invalidation late, after a newer request has put it
        back in the set for the same line. Applied to the set, the acknowledgment clears
@@ -145,7 +145,7 @@ Flow runs are named by their row in the run table.
        allowance included in the flat timing of two stops and stated in the integration
        notes
      - ring ports at 411 ps in and 511 ps out in the function-mode constraints. The flat timing of two
-       abutted stops passes at both corners (run 019: setup +135.3 ps, hold +18.6 ps).
+       abutted stops passes at both corners (run 022: setup +115.9 ps, hold +20.4 ps).
    * - S4
      - The clear-owner flag is constant 0 in revision A, so synthesis can remove its
        registers and the bank logic behind them. Change 1 of revision B would then need
@@ -157,3 +157,18 @@ Flow runs are named by their row in the run table.
      - kept-net check of the synthesized netlist, which was seen to fail on a netlist
        whose ``second_pick_permit`` was a plain constant. The revision B equivalence check
        is not made yet.
+   * - S5
+     - Change 1 drives each lane's clear-owner tree from apply AND read_shared. apply
+       arrives about 457 ps after the clock edge at the slow corner (it waits for the
+       64-bit parity), and the tree reaches the E3 registers of all eight banks, about
+       100 um each way. A trial ECO on run 022, with spare AND2 gates 14 to 18 um from the
+       drivers, missed setup by 157 ps (lane 0) and 208 ps (lane 1); with the tree's repair
+       buffers bypassed it still missed by 93 and 133 ps. The base never times this path,
+       because the tie cell holds it constant.
+     - serious
+     - open. The base must leave this path closable with spares alone. Either the base
+       flow times and repairs the bank logic with change 1 connected, or the flag is
+       registered in ``filter_decode`` so that the banks take it from a register at E3,
+       which changes the RTL. Both change the layout of the base.
+     - not covered. The trial ECO and its timing were run outside the repository's flow;
+       change 2 met timing in the same trial (+46.9 ps on ``second_pick_permit``).

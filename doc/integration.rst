@@ -105,7 +105,7 @@ connects to them from above. The static drop in the block, at most 3% per rail, 
 counted from these pins. The drop in the chip up to the pins adds to it, so the chip
 budget must leave these 3% to the block.
 
-The block is 300.24 x 187.92 um, the outline of the frozen RTL (runs 019 and 020 in the run
+The block is 300.24 x 187.92 um, the outline of the frozen RTL (runs 019 to 022 in the run
 table). It leaves a keep-out of 50 x 40 um on its south edge,
 its west side one third of the block width from the south-west corner, for one of the
 chip process and thermal monitors. In block coordinates it spans x = 100.06 to 150.12 um
@@ -127,7 +127,7 @@ ASAP7 scan flops have only a QN output, so the chains invert. Patterns must be m
 the netlist of the block.
 
 The chains are stitched by location after the first global placement. In the routed stop
-(run 020) chains 0 to 14 hold 702 to 704 flops each and chain 15 holds 130.
+(runs 020 and 022) chains 0 to 14 hold 702 to 704 flops each and chain 15 holds 130.
 
 Hand-off views
 --------------

@@ -1056,9 +1056,14 @@ that takes ``second_pick_permit`` from its tie-high cell and drives it low while
 synchronized bit is 1. The bit gates the second pick at the loop's input, because gating
 lane 1's valid after the pick would still advance the order position by two and lose a
 snoop. The base closes the pick loop with at least 100 ps of setup slack for the spare
-gate and its wire, and a spare group sits inside the dispatcher. The routed base of run 019
-keeps +174.0 ps in the flow's own extraction and +189.1 ps on the parasitics of its sign-off
+gate and its wire, and a spare group sits inside the dispatcher. The routed base of run 022
+keeps +171.5 ps in the flow's own extraction and +182.0 ps on the parasitics of its sign-off
 run, at the slow corner.
+
+In the routed base each lane's clear_owner net drives a BUFx12f trunk, which drives one
+BUFx12f for each bank group, so the gate of change 1 drives one buffer input. A trial of
+change 1 on run 022 missed setup on these trees (design review, row S5), and the base must
+change before the respin.
 
 The kept-net check (``scripts/check_kept_nets.py``) reads the synthesized netlist. It
 requires ``second_pick_permit`` to be driven by a tie-high cell and read, the clear_owner
