@@ -26,7 +26,18 @@ and its first round reached +0.9 ps of setup and +9.9 ps of hold, with no pin ov
 
 ``signoff run --only slack,electrical`` on this layout passed both (18 minutes): setup
 +12.6 ps and hold +8.5 ps over both modes and the three corners, no pin over a slew,
-capacitance or fanout limit.
+capacitance or fanout limit. The whole sign-off run that followed, from a clean clone of
+e6cd5e7 with this layout, took about two hours and ended::
+
+  SIGNOFF PASS srs_stop: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record
+
+with setup +12.6 ps and hold +8.5 ps, the 1,421 port registers of ``core_clk`` within
+22.7 ps of the mean (42.4 ps allowed), clock slew 29.4 ps at typical, IR drop 2.54%, power
+205.5 mW, DRC without a marker, coverage 100% of lines and 99.3% of branches, and mutants 29 of
+30 and 19 of 20 in control logic. Its figures are in ``runs/signoff.csv`` and excerpts in
+``runs/signoff/run_022.txt``. The pick loop on its parasitics keeps +182.0 ps
+(``make pick-loop-signoff``).
 
 =========================== ===========================================================
 Check                       Result

@@ -13,39 +13,39 @@ decision to the response network. The same block is placed 16 times. Kit ASAP7,
 
 ## Targets and results
 
-Two runs give the figures. The layout figures come from run 020 of the run table
-(`runs/020_strap_bound.rst`), the layout that this commit builds (flow and constraints of
-commit 7a4af64, RTL of 77fac65). The whole sign-off run was made on run 019
-(`runs/019_second_routed_pass.rst`, flow of e3b25b3, sign-off configuration of 5f3cdbb),
-whose constraints differ from the present ones only in the bound on the strap's crossings;
-its figures are in `runs/signoff.csv` and excerpts in `runs/signoff/run_019.txt`.
-That run ended SIGNOFF FAIL with 27 checks passed and one failed: constrained, on the strap's
-crossings, whose bound the present constraints restore (see Status).
+The figures come from run 022 of the run table (`runs/022_clear_owner_tree.rst`), the layout
+that this commit builds (flow of commit e6cd5e7, RTL of 77fac65), and from the whole sign-off
+run on it (sign-off configuration of 5f3cdbb, figures in `runs/signoff.csv`, excerpts in
+`runs/signoff/run_022.txt`). That run took about two hours and ended SIGNOFF PASS: 28 checks
+passed, and the other six had nothing to judge (frozen, antenna, rebuilt, levels, faults,
+record).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +2.4 ps in the flow's extraction (run 020); +24.1 ps in the sign-off run of run 019 (shift mode +654.2 ps) | run 020; sign-off run of run 019 |
-| hold, fast corner | 0 ps | +7.1 ps (run 020); +6.4 ps in the sign-off run of run 019 | run 020; sign-off run of run 019 |
-| pick-loop setup slack (revision A) | at least 100 ps | +93.0 ps placed, +148.1 ps routed (run 020); +189.1 ps on the sign-off parasitics of run 019 | runs 020, 019, `make pick-loop-signoff` |
-| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +131.2 ps at the slow corner, hold +27.8 ps at the fast corner, on all 104 links each way (run 019: +135.3 ps and +18.6 ps) | `make two-stop` |
+| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +12.6 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | sign-off run, run 022 |
+| hold, every corner | 0 ps | +8.5 ps at sign-off; +10.1 ps in the flow (fast corner) | sign-off run, run 022 |
+| pick-loop setup slack (revision A) | at least 100 ps | +93.0 ps placed, +171.5 ps routed, +182.0 ps on the sign-off run's parasitics | run 022, `make pick-loop-signoff` |
+| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +115.9 ps at the slow corner, hold +20.4 ps at the fast corner, on all 104 links each way | `make two-stop`, run 022 |
 | ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | `constraints/func.sdc` |
 | throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | bench runs `test=workload`, `forward_heavy`, `bursts` |
 | window close to decision | at most 8 cycles | 7 | bench run `test=directed` |
-| instances | about 80,000 | 79,175 with 8,465 taps (70,686 cells and 24 macros without taps and fillers) | run 020 |
-| synthesized cells | | 52,258 (first synthesis: 48,969) | runs 020, 001 |
+| instances | about 80,000 | 78,856 with 8,465 taps (70,367 cells and 24 macros without taps and fillers) | run 022 |
+| synthesized cells | | 52,258 (first synthesis: 48,969) | runs 022, 001 |
 | SRAM macros | 24 | 16 x 64x64 two-port, 8 x 256x256 single-port | |
-| utilization, aspect | starting 62%, about 1.6:1 | 62.3% at the floorplan, 67.3% of the core with cells, taps and macros at the end; die 300.24 x 187.92 um (1.60:1) | floorplan stage, `make check-layout`, run 020 |
+| utilization, aspect | starting 62%, about 1.6:1 | 62.3% at the floorplan, 67.2% of the core with cells, taps and macros at the end; die 300.24 x 187.92 um (1.60:1) | floorplan stage, `make check-layout`, run 022 |
 | keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | no cell, no signal wire or via below M6 | `make check-layout` |
 | signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | `make check-layout` |
-| spares | at least 1.5%, within 30 um | 1,558 (1.97%), farthest cell 29.0 um | `make check-layout` |
+| spares | at least 1.5%, within 30 um | 1,558 (1.98%), farthest cell 29.0 um | `make check-layout` |
 | scan | 16 chains | 15 on `core_clk` (702 to 704 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | `make check-layout`, `make scan-sim` |
-| SLVT share | at most 28% | 21.0% of the instances without taps | `make check-layout` |
-| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 357.8-405.0 ps at all 10,575 sinks, 367.7-394.9 ps at the 40 macro clock pins; `cfg_clk` 225.3-239.4 ps | `make clock-report` |
-| static IR drop | at most 3% per rail | 2.54% (run 019) | sign-off run of run 019 |
+| SLVT share | at most 28% | 20.5% of the instances without taps | `make check-layout` |
+| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 359.3-410.7 ps at all 10,575 sinks, 369.1-397.8 ps at the 40 macro clock pins; `cfg_clk` 231.5-243.5 ps; at sign-off the port registers lie within 22.7 ps of the mean | `make clock-report`, sign-off run |
+| static IR drop | at most 3% per rail | 2.54% | sign-off run |
+| power, typical corner, workload | | 205.5 mW, 178.3 mW of it in the macros | sign-off run |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | `make xcheck` |
-| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches (run 019) | sign-off run of run 019 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic (run 019) | sign-off run of run 019 |
-| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final`, run 020 |
+| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches | sign-off run |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic | sign-off run |
+| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 | `make equiv-final`, run 022 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; pins, size and clocks agree with the netlist, DEF and constraints | `make views check-views`, run 022 |
 
 ## RTL freeze
 
@@ -68,25 +68,26 @@ Closed:
   contents; the bench checks that two snoops pair whenever the rules allow;
 - the flow from synthesis to GDS: floorplan, scan swap, power grid, placement with spares and
   16 scan chains, clock trees, global and detailed routing with no router violation, an ECO
-  stage on extracted wires, fill, GDS and SPEF;
+  stage on extracted wires, fill, GDS and SPEF, and the hand-off views;
 - the project's own checks on the routed stop, each seen to fail on a bad input: layout
   checks (SLVT, spares, utilization, keep-out, layers, pins, macros, chains), scan shift
   simulation, four-state reset check, flat timing of two abutted stops, clock-tree report,
-  pick loop on the sign-off parasitics, kept nets, slack against the open list;
-- the whole sign-off run on run 019 in both modes at the slow, typical and fast corners:
-  27 checks pass, among them slack (setup +24.1 ps, hold +6.4 ps), clocks (port registers
-  within 17 ps of the mean, clock slew 27.9 ps at typical), electrical, DRC, LVS, IR drop,
-  gate simulation, equivalence, coverage and mutants.
+  pick loop on the sign-off parasitics, kept nets, slack against the open list, hand-off
+  views;
+- the whole sign-off run on run 022 in both modes at the slow, typical and fast corners,
+  SIGNOFF PASS: 28 checks pass, among them slack (setup +12.6 ps, hold +8.5 ps), clocks (port
+  registers within 22.7 ps of the mean, clock slew 29.4 ps at typical), electrical, DRC (0
+  markers), LVS, IR drop, power, gate simulation, equivalence, coverage and mutants;
+- `make signoff` from a clean checkout (commit 9855fba, layout of run 020): it rebuilt the
+  layout to GDS and ran the sign-off and every project check. The sign-off run failed slack
+  (hold -1.9 ps at two input ports) and electrical (0.3244 ns at two clear-owner loads), which
+  runs 021 and 022 mended; the project's checks passed.
 
-Open (each stands in `signoff/pending` where the sign-off command judges it):
-- the sign-off run of run 019 failed its constrained check on the strap's crossings
-  (crossings/func and crossings/shift: no bound on the paths from `stop_id` into
-  `registers.packet_match`, `registers.reg_ring_out[*]` and `stop_id_core[*]`), because the
-  constraints then false-pathed them. Commit 7a4af64 bounds them by one `cfg_clk` period, and
-  the early run passes constrained with it, but the whole run has not been made on the
-  layout of those constraints (run 020), so it carries no pending row;
-- `make signoff` as one command from a clean checkout has not been run; its parts were run
-  one by one;
+Open:
+- the revision B change 1 path does not close on this base: a trial ECO with spare AND2 gates
+  missed setup at the slow corner by 157 and 208 ps on the two lanes' clear-owner trees,
+  because the base never times that path (design review row S5). The base must change before
+  the respin;
 - revision B.
 
 The locked size limit (160,000 cells) is twice the specification's estimate of about 80,000
