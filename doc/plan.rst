@@ -1136,18 +1136,25 @@ clear_owner term within four gates (timing repair remaps the lane select in fron
 term), and each lane's ``apply`` and ``read_shared`` to stand, driven by
 logic.
 
-The trial of the ECO on run 025 used 13 of the 1,548 spare gates and flops (``make
-revb-spares`` lists each with its kind, clock and place):
+The ECO on run 025 uses 14 of the 1,548 spare gates and flops (``make revb-spares`` lists
+each with its kind, clock and place):
 
 ========== ============================================================ ==========
 change     spares                                                       groups
 ========== ============================================================ ==========
 1          2 AND2x2                                                     41, 42
-2          3 SDFHx1 (one on ``cfg_clk``, two on ``core_clk``), 2 INVx1, 2, 20
-           2 NOR2x1, 1 AOI22x1, 1 AO21x1, 1 AND2x2, 1 BUFx2
+2          3 SDFHx1 (one on ``cfg_clk``, two on ``core_clk``), 2 INVx1, 2, 11, 20
+           2 NOR2x1, 2 BUFx2, 1 AOI22x1, 1 AO21x1, 1 AND2x2
 ========== ============================================================ ==========
+
+The SINGLE_PICK register and its logic sit in group 2 beside the register ring, and the
+synchronizer in group 20 beside the permit register, about 150 um away. A spare BUFx2 in
+group 11, the group nearest the middle, repeats SINGLE_PICK on the way, because the
+register's output inverter alone gave 0.374 ns of slew at the synchronizer against the
+0.32 ns limit (run 026). The ECO stage checks the slew, capacitance and fanout limits of
+every net that it touches at both corners and stops on a fault.
 
 Besides the spares, change 2 moves one input of the CONTROL read mux (an AO32 of the base)
 onto the spare that forms the new read bit, and the three tie cells that the changes free
-stay in place, each on a net of its own. 1,535 spares are left: 169 flops and 1,366
+stay in place, each on a net of its own. 1,534 spares are left: 169 flops and 1,365
 gates.

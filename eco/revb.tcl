@@ -633,8 +633,17 @@ set stage1_gate [take $core_group AND2x2 2 "stage 1 reset"]
 set stage2_gate [take $core_group NOR2x1 2 "stage 2 reset"]
 set permit_buffer [take $core_group BUFx2 2 "second_pick driver"]
 
+# one spare INVx1 cannot drive SINGLE_PICK across the die to the synchronizer within the slew
+# limit, so a spare buffer from the group nearest the middle repeats it
+set gate_centre [dict get $spares $gate_group centre]
+set middle [list [expr {([lindex $gate_centre 0] + [lindex $core_centre 0]) / 2}] \
+  [expr {([lindex $gate_centre 1] + [lindex $core_centre 1]) / 2}]]
+set repeater_group [nearest_group $middle {BUFx2 1}]
+set repeater [take $repeater_group BUFx2 2 "single_pick repeater"]
+
 set single_pick_next [new_net single_pick_next]
 set single_pick [new_net single_pick]
+set single_pick_far [new_net single_pick_far]
 set value_n [new_net single_pick_value_n]
 set value [new_net single_pick_value]
 set read_bit [new_net control_read_bit0]
@@ -660,8 +669,11 @@ rewire $read_gate B $read_term
 rewire $read_gate Y $read_bit
 foreach pin $mux_pins { rewire {*}$pin $read_bit }
 
+rewire $repeater A $single_pick
+rewire $repeater Y $single_pick_far
+
 rewire $stage1 D $sync_stage1
-rewire $stage1_gate A $single_pick
+rewire $stage1_gate A $single_pick_far
 rewire $stage1_gate B $core_reset_n
 rewire $stage1_gate Y $sync_stage1
 rewire $stage2 D $sync_stage2
@@ -789,6 +801,45 @@ write_spef $out_dir/srs_stop.spef
 read_flow_constraints $::env(SDC)
 set_case_analysis 0 [get_ports scan_en]
 
+# electrical limits
+# each touched net is held to Liberty's and the constraints' slew, capacitance and fanout limits
+# at both corners, since the repair that meets them in the flow does not run here
+proc net_limits {name} {
+  set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+    return {}
+  }
+  sta::redirect_string_begin
+  report_check_types -net $net -max_slew -max_capacitance -max_fanout -verbose
+  set text [sta::redirect_string_end]
+  set checks {}
+  set check ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} continue
+    if {[regexp {^Pin (\S+)} $line -> pin]} { set where $pin }
+    if {[regexp {^Slack\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack verdict]} {
+      if {$check eq ""} { error "limit report of $name: a slack without its check" }
+      lappend checks [list $check $slack $verdict $where]
+      set check ""
+    }
+  }
+  if {![llength [lsearch -all -index 0 $checks slew]]} { error "limit report of $name has no slew check:\n$text" }
+  return $checks
+}
+
+set limit_lines {}
+set limit_faults {}
+foreach name [lsort -dictionary [dict keys $touched]] {
+  foreach entry [net_limits $name] {
+    lassign $entry check slack verdict pin
+    lappend limit_lines [format "%-30s %-12s %9.2f  %-8s %s" $name $check $slack $verdict $pin]
+    if {$verdict ne "MET"} { lappend limit_faults "$name $check $slack at $pin" }
+  }
+}
+set slew_faults [sta::max_slew_violation_count]
+set fanout_faults [sta::max_fanout_violation_count]
+puts "electrical: [llength $limit_faults] faults on touched nets, $slew_faults slew and $fanout_faults fanout faults in the block"
+
 proc worst_slack {delay scene} {
   set worst NaN
   foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
@@ -893,6 +944,11 @@ foreach check {setup hold} failing [list $setup_failing $hold_failing] others [l
   foreach line $others { puts $summary "  not through a spare cell: $line" }
 }
 puts $summary "pick_loop_slack_ps [format %.1f $loop_slack] ([llength $loop_flops] registers, slow)"
+puts $summary "electrical_faults_on_touched_nets [llength $limit_faults]"
+puts $summary "slew_faults_in_block $slew_faults"
+puts $summary "fanout_faults_in_block $fanout_faults"
+puts $summary "\nelectrical limits of the touched nets, worst pin of each check over both corners, slack in ps, fF or loads"
+foreach line $limit_lines { puts $summary "  $line" }
 puts $summary "\npaths through the touched nets, worst path to each endpoint"
 puts $summary [format "%-30s %-6s %9s %8s  %s" net check endpoints slack_ps "startpoint -> endpoint"]
 set details [open $out_dir/revb_paths.txt w]
@@ -912,4 +968,7 @@ foreach name $touched_names {
 }
 close $details
 close $summary
+if {[llength $limit_faults] || $slew_faults || $fanout_faults} {
+  error "electrical limits broken: [join $limit_faults {, }]; $slew_faults slew and $fanout_faults fanout faults in the block"
+}
 puts "revb: [llength $used] spare cells, $violations route violations, setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, pick loop [format %.1f $loop_slack] ps"
