@@ -299,29 +299,42 @@ signoff-placed: | $(PLACE_DONE)
 	$(SIGNOFF) run signoff/$(TOP).toml --only placement,macros,grid -D placed_def=$(BUILD)/place/$(TOP).def \
 	  --out build/signoff_placed
 
-# the whole sign-off of the routed stop, then the project's own checks on it, then the same for
-# revision B; every check runs, and the target fails at the end if any failed or could not run;
+# the whole sign-off of each revision and the project's own checks on it. Every shared result is
+# built first, so that the two revisions can then run side by side without writing the same
+# files. Every check runs, and the target fails at the end if any failed or could not run.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: | $(FINAL_DONE)
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-a
+signoff: | $(FINAL_DONE) $(VIEWS_DONE) $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
+	@mkdir -p build/signoff; failed=""; \
+	{ $(MAKE) --no-print-directory signoff-a 2>&1 | sed -u 's/^/A: /'; exit $${PIPESTATUS[0]}; } & a=$$!; \
+	{ $(MAKE) --no-print-directory signoff-b 2>&1 | sed -u 's/^/B: /'; exit $${PIPESTATUS[0]}; } & b=$$!; \
+	wait $$a || failed="$$failed signoff-a"; \
+	wait $$b || failed="$$failed signoff-b"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off runs of both revisions and the project's checks ran and passed"
+
+# revision A; its report excerpts go to the hand-off
+signoff-a: | $(FINAL_DONE) $(VIEWS_DONE)
 	@failed=""; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	python3 scripts/signoff_excerpts.py build/signoff/$(TOP) $(VIEWS)/signoff_excerpts.txt || failed="$$failed excerpts"; \
 	for target in equiv-final check-kept-final check-views scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff formal-second-table; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-b || failed="$$failed signoff-b"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off runs of both revisions and the project's checks ran and passed"
+	if [ -n "$$failed" ]; then echo "signoff-a: failed:$$failed"; exit 1; fi; \
+	echo "signoff-a: the sign-off run of revision A and the project's checks on it ran and passed"
 
 # the pick loop's slack on the sign-off run's own database and slow-corner parasitics; the
 # respin needs 100 ps
 .PHONY: pick-loop-signoff
 pick-loop-signoff:
-	mkdir -p build/pick_loop
+	mkdir -p $(PICK_LOOP_OUT)
 	SIGNOFF_RUN=$(SIGNOFF_RUN) $(OPENROAD) -threads 4 -exit -no_splash scripts/pick_loop_signoff.tcl \
-	  > build/pick_loop/log.txt 2>&1; status=$$?; grep -E '^(pick_loop_slack_ps|pick loop:)' build/pick_loop/log.txt; exit $$status
+	  > $(PICK_LOOP_OUT)/log.txt 2>&1; status=$$?; grep -E '^(pick_loop_slack_ps|pick loop:)' $(PICK_LOOP_OUT)/log.txt; exit $$status
 SIGNOFF_RUN ?= build/signoff/$(TOP)
+PICK_LOOP_OUT ?= build/pick_loop
 
 # the worst setup paths of a sign-off run by family, for the run records
 .PHONY: setup-families
@@ -456,12 +469,16 @@ compare-views-refuses: | $(VIEWS_DONE) $(VIEWS_B_DONE)
 
 # the whole sign-off of revision B, then the project's checks on it, as make signoff does for the base
 .PHONY: signoff-b
-signoff-b: | $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE)
+signoff-b: | $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
 	@failed=""; \
-	$(SIGNOFF) run signoff/$(TOP)_b.toml -j 6 $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_b || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/$(TOP)_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_b || failed="$$failed signoff"; \
+	python3 scripts/signoff_excerpts.py build/signoff/$(TOP)_b $(VIEWS_B)/signoff_excerpts.txt || failed="$$failed excerpts"; \
 	for target in equiv-b revb-layers revb-layers-refuses revb-gates revb-spares check-views-b compare-views bench-revb; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory pick-loop-signoff SIGNOFF_RUN=build/signoff/$(TOP)_b || failed="$$failed pick-loop-signoff"; \
+	cp build/revb/layers.txt $(VIEWS_B)/layer_comparison.txt && cp build/revb/spares.txt $(VIEWS_B)/spares.txt \
+	  || failed="$$failed hand-off"; \
+	$(MAKE) --no-print-directory pick-loop-signoff SIGNOFF_RUN=build/signoff/$(TOP)_b PICK_LOOP_OUT=build/pick_loop_b \
+	  || failed="$$failed pick-loop-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-b: failed:$$failed"; exit 1; fi; \
 	echo "signoff-b: the sign-off run of revision B and the project's checks on it ran and passed"

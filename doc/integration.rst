@@ -157,14 +157,14 @@ of 0x02. A read of 0x01 returns both bits. Throughput with SINGLE_PICK set is at
 snoop per cycle, half of the normal rate, so the bit is for debug only.
 
 ``make compare-views`` compares the two revisions' views at the pins (on the layout of
-run 025 and its revision B ECO). The abstracts have the same size and the same 865 pins,
-directions and pin shapes. Only obstruction rectangles on M3 to M7 differ, 8 to 28 a layer,
+run 025 and its revision B ECO with the SINGLE_PICK repeater, run 027). The abstracts have the same size and the same 865 pins,
+directions and pin shapes. Only obstruction rectangles on M3 to M7 differ, 9 to 28 a layer,
 where the ECO's wires run. The timing models have the same pins and arcs. Most table values
 move by about 0.01 ps, from the extraction of the rerouted wires. More than 1 ps changes
 only at the register ring inputs ``reg_ring_in[2:0]`` and ``reg_ring_in_valid``, the
 ``cfg_clk`` minimum period, ``stop_id[0]``, three ``ring_cw_slot_in`` setup constraints and
 two ring slot outputs. The largest change is the setup constraint of ``reg_ring_in[0]``,
-98.9 ps at the slow corner and 46.1 ps at the fast corner, because that input now also
+91.2 ps at the slow corner and 44.3 ps at the fast corner, because that input now also
 feeds the SINGLE_PICK register. The chip must time revision B with its own models.
 
 Hand-off views
@@ -193,7 +193,17 @@ File                            Contents
 ``srs_stop_func_fast.lib``,     corners, in ps and fF
 ``srs_stop_shift_slow.lib``,
 ``srs_stop_shift_fast.lib``
+``signoff_excerpts.txt``        the verdict of each sign-off check with any failed item,
+                                the figures, and the worst setup and hold path of each mode,
+                                from that revision's run of ``make signoff``
+``layer_comparison.txt``        revision B only: the comparison of every layer below V1
+                                and of every placement with revision A (``make revb-layers``)
+``spares.txt``                  revision B only: the spares that each change uses and those
+                                left, by kind, clock and place (``make revb-spares``)
 =============================== ===========================================================
+
+The last three files come from the sign-off runs, so ``make signoff`` writes them into the
+folders after ``make views`` has written the rest.
 
 Each timing model is written in a session that loads only its own corner, because with both
 loaded the fast model takes the slow clock-to-output delays and hides hold misses at the
