@@ -3491,6 +3491,46 @@ module srs_stop_tb;
     end
   endtask
 
+  // every way of every bank: an unmarked report that leaves a holder of an unowned line, sent by one of
+  // its two sharers or by a core without it, makes no owner
+  task automatic case_report_ways();
+    logic [36:0] line[BANKS][WAYS];
+    logic [3:0] presence[BANKS][WAYS];
+    int first;
+    int second;
+    int reporter;
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        line[b][w] = line_in(b, 120, 'hC60 + w);
+        first = (b + w) % CORES;
+        second = (first + 1 + w % 3) % CORES;
+        add_local(READ_SHARED, first, line[b][w]);
+        add_local(READ_SHARED, second, line[b][w]);
+        presence[b][w] = 4'(1 << first) | 4'(1 << second);
+      end
+    send_locals();
+    settle();
+
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.way_of(line[b][w]) != w)
+          fail($sformatf("bench traffic: line %h not in way %0d of bank %0d", line[b][w], w, b));
+        reporter = (b + w) % CORES;
+        while (w % 2 == 1 && presence[b][w][reporter])
+          reporter = (reporter + 1) % CORES;
+        push_eviction(line[b][w], reporter, 1'b0);
+        presence[b][w][reporter] = 1'b0;
+      end
+    settle();
+
+    for (int b = 0; b < BANKS; b++)
+      for (int half = 0; half < 2; half++) begin
+        for (int w = 4 * half; w < 4 * half + 4; w++)
+          expect_holders(line[b][w], presence[b][w], 0);
+        probe_holders($sformatf("unowned ways of bank %0d after an unmarked report", b));
+      end
+  endtask
+
   // READ_SHARED in lane 1 of a pair whose lane 0 carries another request on another bank
   task automatic case_lane_one(int v);
     logic [3:0] opcode[2];
@@ -3718,6 +3758,7 @@ module srs_stop_tb;
     start_up();
     case_clear_owner();
     case_clear_owner_row();
+    case_report_ways();
     for (int v = 0; v < 16; v++)
       case_lane_one(v);
     for (int v = 0; v < 12; v++)
