@@ -299,21 +299,8 @@ signoff-placed: | $(PLACE_DONE)
 	$(SIGNOFF) run signoff/$(TOP).toml --only placement,macros,grid -D placed_def=$(BUILD)/place/$(TOP).def \
 	  --out build/signoff_placed
 
-# the whole sign-off of each revision and the project's own checks on it. Every shared result is
-# built first, so that the two revisions can then run side by side without writing the same
-# files. Every check runs, and the target fails at the end if any failed or could not run.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff-a
-signoff: | $(FINAL_DONE) $(VIEWS_DONE) $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
-	@mkdir -p build/signoff; failed=""; \
-	{ $(MAKE) --no-print-directory signoff-a 2>&1 | sed -u 's/^/A: /'; exit $${PIPESTATUS[0]}; } & a=$$!; \
-	{ $(MAKE) --no-print-directory signoff-b 2>&1 | sed -u 's/^/B: /'; exit $${PIPESTATUS[0]}; } & b=$$!; \
-	wait $$a || failed="$$failed signoff-a"; \
-	wait $$b || failed="$$failed signoff-b"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off runs of both revisions and the project's checks ran and passed"
 
 # revision A; its report excerpts go to the hand-off
 signoff-a: | $(FINAL_DONE) $(VIEWS_DONE)
@@ -482,3 +469,17 @@ signoff-b: | $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
 	  || failed="$$failed pick-loop-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-b: failed:$$failed"; exit 1; fi; \
 	echo "signoff-b: the sign-off run of revision B and the project's checks on it ran and passed"
+
+# the whole sign-off of each revision and the project's own checks on it. Every shared result is
+# built first, so that the two revisions can then run side by side without writing the same
+# files. Every check runs, and the target fails at the end if any failed or could not run.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+.PHONY: signoff signoff-a
+signoff: | $(FINAL_DONE) $(VIEWS_DONE) $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
+	@mkdir -p build/signoff; failed=""; \
+	{ $(MAKE) --no-print-directory signoff-a 2>&1 | sed -u 's/^/A: /'; exit $${PIPESTATUS[0]}; } & a=$$!; \
+	{ $(MAKE) --no-print-directory signoff-b 2>&1 | sed -u 's/^/B: /'; exit $${PIPESTATUS[0]}; } & b=$$!; \
+	wait $$a || failed="$$failed signoff-a"; \
+	wait $$b || failed="$$failed signoff-b"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off runs of both revisions and the project's checks ran and passed"
