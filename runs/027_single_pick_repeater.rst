@@ -49,3 +49,12 @@ V1 equal) and ``equiv-b`` (EQUIVALENT with ``scan_en`` at 0) passed on the new E
 views of revision B were written again and ``make compare-views`` passed: the same 865
 pins, obstructions that differ on M3 to M7 only, and the largest change in a timing model
 91.2 ps, at the setup constraint of ``reg_ring_in[0]`` at the slow corner.
+
+Two project checks that ``make signoff`` runs on revision A alone were also run by hand on
+revision B's routed netlist of this ECO. The scan shift simulation (``make scan-sim
+NETLIST=build/revb/eco/srs_stop.v SCAN_BUILD=build/scan_sim_b``) traced 16 of 16 chains with
+10,676 scan flops, the three spare flops that change 2 uses among them, and shifted every
+chain with 0 mismatches (``SCAN PASS 16 chains, 1426 shift cycles``). The four-state reset
+check of the netlist (``make xcheck-netlist NETLIST=build/revb/eco/srs_stop.v
+XCHECK_BUILD=build/xcheck_b``) found its 16 control outputs known in every checked cycle
+(``XCHECK PASS``, 1,401 ``core_clk`` and 235 ``cfg_clk`` cycles after the reset sequence).
