@@ -18,3 +18,21 @@ srs_stop,setup_slack_ns,0.020945
 srs_stop,synth_cells,52637
 srs_stop,timed_endpoints,50312
 srs_stop,wire_length_um,903093
+srs_stop_b,bench_after_cfg_reset_per_kcycle,1996
+srs_stop_b,bench_after_single_pick_per_kcycle,1994
+srs_stop_b,bench_decision_latency_cycles,7
+srs_stop_b,bench_single_pick_per_kcycle,993
+srs_stop_b,bench_snoops_per_kcycle,1995
+srs_stop_b,cell_area_um2,10338.5
+srs_stop_b,core_area_um2,54330.9
+srs_stop_b,die_area_um2,56421.1
+srs_stop_b,excepted_endpoints,464
+srs_stop_b,exceptions,14
+srs_stop_b,hold_slack_ns,0.009874
+srs_stop_b,max_delays_ns,5.847
+srs_stop_b,period_ns,0.847
+srs_stop_b,power_mw,205.693
+srs_stop_b,setup_slack_ns,0.021017
+srs_stop_b,synth_cells,52722
+srs_stop_b,timed_endpoints,50324
+srs_stop_b,wire_length_um,903447
