@@ -24,3 +24,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 025_owner_register_place,final,0.9,0,10.3,0,0,10339,80407,9c07464
 026_revb_signoff_trial,revb_eco,0.7,0,10.2,0,,10339,80407,d04e902
 027_single_pick_repeater,revb_eco,0.7,0,10.2,0,,10339,80407,fad8907
+028_release_signoff,signoff,20.9,0,9.9,0,0,10338,80407,9344f0e
+028_release_signoff_b,signoff_b,21.0,0,9.9,0,0,10338,80407,9344f0e
