@@ -425,6 +425,15 @@ $(EQUIV_B_DONE): | $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE)
 	$(call EQUIV_CHECK,build/revb/equiv,scan_en: 0)
 	touch $@
 
+# revision B's touched nets and used spares over the die, drawn from the ECO's DEF
+.PHONY: image-revb
+image-revb: | $(REVB_DONE)
+	mkdir -p doc/images
+	python3 scripts/eco_image.py $(REVB_OUT)/$(TOP).def $(REVB_OUT)/revb.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  -o $(REVB_OUT)/eco_image.mvg
+	convert -font DejaVu-Sans mvg:$(REVB_OUT)/eco_image.mvg -resize 1200x -colors 64 PNG8:doc/images/revb_eco.png
+
 # revision B's hand-off views, written from the ECO's layout as revision A's are from the final stage
 VIEWS_B := build/views_b
 VIEWS_B_HASH := $(call hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(REVB_HASH))
