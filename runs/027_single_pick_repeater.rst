@@ -58,3 +58,9 @@ chain with 0 mismatches (``SCAN PASS 16 chains, 1426 shift cycles``). The four-s
 check of the netlist (``make xcheck-netlist NETLIST=build/revb/eco/srs_stop.v
 XCHECK_BUILD=build/xcheck_b``) found its 16 control outputs known in every checked cycle
 (``XCHECK PASS``, 1,401 ``core_clk`` and 235 ``cfg_clk`` cycles after the reset sequence).
+
+The flat timing of two abutted stops was run on revision B's routed netlist and parasitics
+as well (``make two-stop NETLIST=build/revb/eco/srs_stop.v
+TWO_STOP_SPEF=build/revb/eco/srs_stop.spef TWO_STOP=build/two_stop_b``, 12 minutes). Both
+corners passed on all 104 links each way: setup +122.4 ps at the slow corner (revision A
++122.5 ps) and hold +16.0 ps at the fast corner (revision A +16.0 ps).
