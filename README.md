@@ -13,45 +13,84 @@ decision to the response network. The same block is placed 16 times. Kit ASAP7,
 
 ## Targets and results
 
-Revision A is the base layout of run 025 (`runs/025_owner_register_place.rst`). Its figures
-come from `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 1ed510b,
-which rebuilt the layout from synthesis to GDS and ran the whole sign-off and every project
-check (figures in `runs/signoff.csv`, excerpts in `runs/signoff/run_025.txt`). The sign-off
-run ended SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge. Revision B is the metal-only respin of that layout
-(`make revb`); its column gives the trial of the ECO on run 025 and the sign-off checks run
-on it so far. Its first whole sign-off run (run 026, `runs/026_revb_signoff_trial.rst`)
-failed the electrical check at three pins and is open.
+Both revisions are signed off. Their figures come from run 028
+(`runs/028_release_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 9344f0e, which rebuilt revision A from synthesis to GDS, applied the revision B ECO
+to it, and ran both sign-off configurations and every project check. Both sign-off runs ended
+SIGNOFF PASS, revision A with 28 checks passed and revision B with 29 (frozen judges
+revision B alone), and every project check passed. The figures are recorded in
+`runs/signoff.csv` and the excerpts in `runs/signoff/run_028_a.txt` and
+`runs/signoff/run_028_b.txt`. Revision A is the layout of run 025
+(`runs/025_owner_register_place.rst`), and revision B is its metal-only respin
+(`make revb`, `runs/027_single_pick_repeater.rst`). Where a figure comes from another run,
+the cell names it.
 
-| target | specification | revision A (run 025, commit 1ed510b) | revision B (ECO on run 025) |
+| target | specification | revision A (run 028, commit 9344f0e) | revision B (run 028, commit 9344f0e) |
 |---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +0.7 ps in the ECO's extraction; change 1 +171.1 ps, change 2 +456.1 ps; sign-off slack check passes (run 026) |
-| hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +10.2 ps in the ECO's extraction; change 1 +40.7 ps, change 2 +27.5 ps; sign-off slack check passes (run 026) |
-| electrical limits (slew, capacitance) | library and SDC limits | met at every pin in both modes and all corners (sign-off electrical, 13 of 13 items) | 3 pins over the 0.32 ns slew limit at the slow corner, worst 0.374 ns, on the SINGLE_PICK wire (run 026; listed in `signoff/pending`) |
-| pick-loop setup slack | at least 100 ps | +173.6 ps routed, +183.4 ps on the sign-off run's parasitics | +173.6 ps in the ECO's extraction |
-| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +122.5 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | not run on revision B |
+| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +21.0 ps at sign-off; +0.7 ps in the ECO's extraction, change 1 +171.1 ps, change 2 +458.0 ps |
+| hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +9.9 ps at sign-off; +10.2 ps in the ECO's extraction, change 1 +40.9 ps, change 2 +27.5 ps |
+| electrical limits (slew, capacitance) | library and SDC limits | met at every pin in both modes and all corners, worst slew 0.254 ns of 0.32 ns | the same; the ECO stage also checks every net that it touches |
+| pick-loop setup slack | at least 100 ps | +183.4 ps on the sign-off parasitics | +183.4 ps on the sign-off parasitics |
+| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +122.5 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | setup +122.4 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way (run 027, by hand) |
 | ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | same constraints |
-| throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | not yet measured by sign-off; one snoop per cycle while SINGLE_PICK is set (bench run `revb_single`) |
-| window close to decision | at most 8 cycles | 7 | not yet measured by sign-off |
+| throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | 1995; 993 while SINGLE_PICK is set, 1994 after it clears |
+| window close to decision | at most 8 cycles | 7 | 7 |
 | die area | at most 56,422 um2 | 56,421.1 um2, die 300.24 x 187.92 um (1.60:1) | outline frozen, equal to revision A |
 | instances | about 80,000 | 80,407 with 8,465 taps (71,918 cells and 24 macros without taps and fillers) | the same instances, none added, removed, moved or resized |
-| synthesized cells | | 52,637 (52,275 logic cells; first synthesis: 48,969) | |
+| synthesized cells | | 52,637 (52,275 logic cells; first synthesis: 48,969) | 52,722 for the patched RTL, which only the equivalence check uses |
 | SRAM macros | 24 | 16 x 64x64 two-port, 8 x 256x256 single-port | same |
 | utilization, aspect | starting 62%, about 1.6:1 | 62.4% at the floorplan, 67.5% of the core with cells, taps and macros at the end | same |
 | keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | no cell, no signal wire or via below M6 | every layer below V1 equal to revision A |
-| signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | ECO wires from V1 up |
-| spares | at least 1.5%, within 30 um | 1,591 (1.98%) in 43 groups, farthest cell 28.7 um | 13 used (change 1: 2 AND2, change 2: 8 gates and 3 flops), 1,535 left |
-| gates per change | at most 30 | | change 1: 2, change 2: 11 |
-| scan | 16 chains | 15 on `core_clk` (702 to 705 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | chains unchanged (frozen placement and clock tree); not simulated on revision B |
+| signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | ECO wires from V1 up, 184 nets rerouted |
+| spares | at least 1.5%, within 30 um | 1,591 (1.98%) in 43 groups, farthest cell 28.7 um | 14 used (change 1: 2 AND2, change 2: 9 gates and 3 flops), 1,534 left |
+| gates per change | at most 30 | | change 1: 2, change 2: 12 |
+| scan | 16 chains | 15 on `core_clk` (702 to 705 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | chains unchanged, all shift in simulation (run 027, by hand) |
 | SLVT share | at most 28% | 21.6% of the instances without taps | same cells |
 | clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 352.4-403.3 ps at all 10,586 sinks, 364.1-384.6 ps at the 40 macro clock pins; `cfg_clk` 206.7-216.0 ps; at sign-off the port registers lie within 14.8 ps of the mean | clock tree frozen |
-| static IR drop | at most 3% per rail | 2.54% | the sign-off IR check passes (run 026) |
-| power, typical corner, workload | | 205.7 mW, 178.3 mW of it in the macros | the sign-off power check passes (run 026) |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | not run on revision B |
-| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches | the sign-off coverage check passes on the revision B bench (run 026) |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | the sign-off mutant check passes (run 026); a new survivor in change 1's logic needs a better test |
-| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 (`make equiv-final`); sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass against the patched RTL; routed netlist equal to the patched RTL with `scan_en` at 0 (`make equiv-b`) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; pins, size and clocks agree with the netlist, DEF and constraints | all written (`make views`) and checked (`make check-views-b`); the same pins and arcs as revision A, with timing values that move by up to 98.9 ps at `reg_ring_in[0]` (integration notes) |
+| static IR drop | at most 3% per rail | 2.54% | 2.54% |
+| power, typical corner, workload | | 205.7 mW, 178.3 mW of it in the macros | 205.7 mW |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | none unknown in the routed netlist (run 027, by hand) |
+| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches | 100% of lines, 99.3% of branches |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic; 90.0% and 95.0% by the main bench alone |
+| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 (`make equiv-final`); sign-off's equiv and rtl checks pass | routed netlist equal to the patched RTL with `scan_en` at 0 (`make equiv-b`); sign-off's equiv and rtl checks pass |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked against the netlist, DEF and constraints | all written and checked; the same pins and arcs as revision A, with timing values that move by up to 91.2 ps at `reg_ring_in[0]` (integration notes) |
+
+Revision B's ECO, drawn by `make image-revb`: the 29 nets that it rewired, by layer, with
+the spare groups' tie nets left out, and the 14 spares that it used (the ECO of run 027,
+which run 028 rebuilt).
+
+![revision B ECO wires](doc/images/revb_eco.png)
+
+## Release 1.0
+
+Release 1.0 is commit b907b36. It delivers both revisions, each signed off at the same
+locked limits. `signoff run --release` ran on both configurations from a clean checkout of
+that commit, with an empty build folder (run 029, `runs/029_release_runs.rst`):
+
+| configuration | release verdict | mutants by the design's own bench |
+|---|---|---|
+| `signoff/srs_stop.toml` (revision A) | SIGNOFF PASS, 29 passed, record 21 of 21 | 28 of 30, 19 of 20 in control logic |
+| `signoff/srs_stop_b.toml` (revision B) | SIGNOFF PASS, 30 passed, record 20 of 20 | 27 of 30, 19 of 20 in control logic |
+
+The commits after b907b36 add the picture of revision B's ECO (`make image-revb`), run
+records, the testbench's notes and this README. They change no RTL, patch, constraint, flow stage or sign-off
+configuration.
+
+`make views` writes the hand-off of revision A to `build/views` and that of revision B to
+`build/views_b`. `make signoff` adds each revision's sign-off excerpts and, for revision B,
+the layer comparison, the spares list and the comparison of the views. The integration
+notes (`doc/integration.rst`) describe each file and revision B's register bit.
+
+| file | contents |
+|---|---|
+| `srs_stop.gds`, `srs_stop.lef` | layout and abstract |
+| `srs_stop.v`, `srs_stop.spef` | routed netlist and its parasitics |
+| `srs_stop_func.sdc`, `srs_stop_shift.sdc` | constraints of each mode |
+| `srs_stop_{func,shift}_{slow,fast}.lib` | timing models, one corner a session |
+| `signoff_excerpts.txt` | the verdict of each sign-off check, the figures and the worst paths |
+| `layer_comparison.txt` | revision B: every layer below V1 and every placement against revision A |
+| `spares.txt` | revision B: the spares used by each change and those left, by kind, clock and place |
+| `compare_views.txt` | revision B: its views against revision A's at the pins |
 
 ## RTL freeze
 
@@ -72,36 +111,42 @@ Closed:
   ordering models' findings in the specification and a Murphi model of revision B's
   pipeline;
 - RTL at full size with eight filter banks, the clear-owner registers and the second-pick
-  permit register that revision B rewires;
+  permit register that revision B rewires, and revision B's two changes as patches in
+  `eco/` (`make rtl-b` applies them to a copy, and `rtl/` stays as revision A);
 - testbench with reference model: twelve runs pass on revision A, also from random register
-  and memory contents, and sixteen on revision B (`make bench-revb`);
+  and memory contents, and sixteen on revision B (`make bench-revb`), with directed runs for
+  each revision B behaviour;
 - the flow from synthesis to GDS: floorplan, scan swap, power grid, placement with spares
   (a spare group at each lane's clear-owner register) and 16 scan chains, clock trees, global
   and detailed routing with no router violation, an ECO stage on extracted wires, fill, GDS
   and SPEF, and the hand-off views;
-- the project's own checks on the routed stop, each seen to fail on a bad input: layout
-  checks (SLVT, spares, utilization, keep-out, layers, pins, macros, chains), scan shift
-  simulation, four-state reset check, flat timing of two abutted stops, clock-tree report,
-  pick loop on the sign-off parasitics, kept nets, slack against the open list, hand-off
-  views, and a property check of the dispatcher for a surviving mutant;
-- revision A signed off: `make signoff` from a clean checkout of 1ed510b gave SIGNOFF PASS
-  and every project check passed (at that commit the target ran revision A alone);
-- revision B's ECO stage (`make revb`, `eco/revb.tcl`) on the base: both changes wired from
-  13 spares, routed, and timed on extracted wires at the slow and fast corners with no
-  failing endpoint; its layer comparison, gate count and spares list pass.
+- revision B's ECO stage (`make revb`, `eco/revb.tcl`) on the routed base: both changes
+  wired from 14 spares, routed from V1 up, and timed on extracted wires at the slow and fast
+  corners with no failing endpoint and no slew, capacitance or fanout fault;
+- the project's own checks, each seen to fail on a bad input: layout checks (SLVT, spares,
+  utilization, keep-out, layers, pins, macros, chains), scan shift simulation, four-state
+  reset check, flat timing of two abutted stops, clock-tree report, pick loop on the
+  sign-off parasitics, kept nets, slack against the open list, hand-off views and their
+  comparison between the revisions, a property check of the dispatcher for a surviving
+  mutant, and revision B's layer comparison, gate count, spares list and the ECO stage's
+  own limit check;
+- both revisions signed off in run 028 (`make signoff` from a clean checkout of 9344f0e),
+  with every project check passed, and `signoff/pending` empty;
+- the release runs of both configurations (run 029), the hand-off of both revisions, and
+  release 1.0.
 
-Open:
-- revision B's sign-off (`signoff/srs_stop_b.toml`): its first whole run (run 026) failed
-  the electrical check on three pins of the SINGLE_PICK wire, which one spare INVx1 drives
-  150 um to the synchronizer (row in `signoff/pending`); the ECO stage needs a spare
-  repeater and a check of the slew and capacitance limits. Lock, size, placement,
-  structure, design, frozen, LVS, grid, equiv, rtl, crossings, power, bench, parasitics,
-  slack, corners, routing, coverage, macros, IR drop, gate simulation, DRC and mutants
-  passed in that run, which was stopped before its timing audit ended;
-- a better revision B test for the surviving mutant in change 1's logic (run 026);
-- the sign-off excerpts, layer comparison and spares list in revision B's hand-off, `make
-  signoff` for both revisions from a clean checkout, `signoff run --release` on both
-  configurations, and release 1.0.
+Open: no check of the sign-off or of the project fails. Not run, run by hand only, or
+listed as a miss:
+- the scan shift simulation and the four-state reset check on revision B's routed netlist
+  were run by hand (run 027), not by `make signoff`;
+- the two-stop timing of revision B was run by hand (run 027), not by `make signoff`;
+- the sign-off DRC runs on 118 of the die's 589 windows, as the command draws them;
+- three mutants survive on both revisions; the testbench's notes give why no test reaches
+  them, and a property check covers one of them;
+- at a release the mutant check counts revision B's main bench alone, and then a fourth
+  mutant survives (`cluster_out.sv`, the last-item flag of core 3's forward port), which
+  only a run of the second bench catches; a main-bench run that catches it is not written
+  (run 029).
 
 ## Layout of the repository
 
@@ -113,7 +158,7 @@ Open:
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final, and the hand-off views (`make views`, described in the integration notes) |
 | `eco/` | revision B: the RTL of each change as a patch to `rtl/`, and the metal-only ECO stage on the routed base (`make revb`) |
-| `scripts/` | the project's own checks: floorplan, routed layout, clock report, two-stop timing, pick loop, kept nets, slack, hand-off views, equivalence netlist, setup path families, layout picture, and revision B's layer comparison, gate count and spares list |
+| `scripts/` | the project's own checks: floorplan, routed layout, clock report, two-stop timing, pick loop, kept nets, slack, hand-off views, equivalence netlist, setup path families, layout pictures of both revisions, and revision B's layer comparison, gate count and spares list |
 | `tests/cases/` | the bad inputs on which each of the project's checks is seen to fail |
 | `signoff/` | the sign-off configurations of both revisions, the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review, ordering models |
@@ -143,7 +188,8 @@ command's placement, macro and grid checks on it; the project's floorplan, kept-
 and routed-layout checks; the scan shift simulation, the four-state reset check and the
 dispatcher's property check; revision B's layer comparison, gate count and spares list; and
 the refusal of a bad input by each of the floorplan, kept-net, view, scan, reset, property,
-gate and spares checks. `make signoff` runs the whole sign-off and then every project check
-on the routed stop, and then the same for revision B (`make signoff-b`). `make bench` runs
+gate and spares checks. `make signoff` runs the whole sign-off and every project check of
+both revisions, side by side once the shared results are built (about 1 h 35 min, and up to
+about 39 GB of memory). `make bench` runs
 the testbench alone, `make bench-revb` the revision B bench, `make revb` the revision B ECO,
-`make model` the Murphi models.
+`make image-revb` its picture, `make model` the Murphi models.
