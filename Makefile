@@ -307,7 +307,8 @@ signoff-a: | $(FINAL_DONE) $(VIEWS_DONE)
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	python3 scripts/signoff_excerpts.py build/signoff/$(TOP) $(VIEWS)/signoff_excerpts.txt || failed="$$failed excerpts"; \
-	for target in equiv-final check-kept-final check-views scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff formal-second-table; do \
+	for target in equiv-final check-kept-final check-views scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff \
+	  formal-second-table formal-read-hold formal-head-slot; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-a: failed:$$failed"; exit 1; fi; \
@@ -339,7 +340,7 @@ ci:
 	$(MAKE) ci-layout; status=$$?; wait; \
 	echo "signoff-function:"; cat build/ci_function.log; \
 	[ $$status -eq 0 ] && [ "$$(cat build/ci_function.status)" = 0 ]
-	@echo "ci: 32 passed, 0 failed"
+	@echo "ci: 36 passed, 0 failed"
 
 # the layout part of CI, which runs beside the sign-off command's function checks
 .PHONY: ci-layout
@@ -352,7 +353,8 @@ ci-layout:
 	$(MAKE) signoff-placed
 	$(MAKE) check-layout
 	$(MAKE) scan-sim scan-sim-refuses xcheck xcheck-refuses
-	$(MAKE) formal-second-table formal-second-table-refuses
+	$(MAKE) formal-second-table formal-second-table-refuses formal-read-hold formal-read-hold-refuses
+	$(MAKE) formal-head-slot formal-head-slot-refuses
 	$(MAKE) revb-layers revb-gates revb-gates-refuses revb-spares revb-spares-refuses
 	$(MAKE) equiv-b compare-views compare-views-refuses
 

@@ -102,3 +102,44 @@ formal-second-table-refuses:
 	  > $(abspath $(FORMAL_BUILD))/second_table_row1.log 2>&1
 	grep -E 'failed assertion second_slot_check\..* at second_slot_check\.sv' $(FORMAL_BUILD)/second_table_row1.log
 	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/second_table_row1.log
+
+# property checks of the reorder buffer alone, from any contents, after a core reset and under
+# any input that keeps the rules the unit asserts on its inputs, which are taken as assumptions.
+# formal-read-hold asks that a head slot load the macro's read data only at the edge after a
+# read, and its refusing run asks for a read two edges before. formal-head-slot asks that an
+# edge clocking slot 2 without a landing read or a write keep its value or leave it empty, that
+# no slot read slot 2 while it is empty and that it fill only from a landing read or a write;
+# its refusing run asks the first of these of slot 1, which is reached
+.PHONY: formal-read-hold formal-read-hold-refuses formal-head-slot formal-head-slot-refuses
+
+formal-read-hold:
+	@mkdir -p $(FORMAL_BUILD)
+	cd tb/formal && $(SBY) -f -j 1 -d $(abspath $(FORMAL_BUILD))/read_hold_lag1 read_hold.sby lag1 \
+	  > $(abspath $(FORMAL_BUILD))/read_hold_lag1.log 2>&1 \
+	  || { tail -n 20 $(abspath $(FORMAL_BUILD))/read_hold_lag1.log; exit 1; }
+	grep -E 'summary: engine_0 .* returned PASS' $(FORMAL_BUILD)/read_hold_lag1.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/read_hold_lag1.log
+
+formal-read-hold-refuses:
+	@mkdir -p $(FORMAL_BUILD)
+	cd tb/formal && ! $(SBY) -f -j 1 -d $(abspath $(FORMAL_BUILD))/read_hold_lag2 read_hold.sby lag2 \
+	  > $(abspath $(FORMAL_BUILD))/read_hold_lag2.log 2>&1
+	line=$$(grep -n 'assert (!(|loaded)' tb/formal/read_hold_check.sv | cut -d: -f1); \
+	grep -E "failed assertion read_hold_check\..* at read_hold_check\.sv:$$line\." $(FORMAL_BUILD)/read_hold_lag2.log
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/read_hold_lag2.log
+
+formal-head-slot:
+	@mkdir -p $(FORMAL_BUILD)
+	cd tb/formal && $(SBY) -f -j 1 -d $(abspath $(FORMAL_BUILD))/head_slot_slot2 head_slot.sby slot2 \
+	  > $(abspath $(FORMAL_BUILD))/head_slot_slot2.log 2>&1 \
+	  || { tail -n 20 $(abspath $(FORMAL_BUILD))/head_slot_slot2.log; exit 1; }
+	grep -E 'summary: engine_0 .* returned PASS' $(FORMAL_BUILD)/head_slot_slot2.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/head_slot_slot2.log
+
+formal-head-slot-refuses:
+	@mkdir -p $(FORMAL_BUILD)
+	cd tb/formal && ! $(SBY) -f -j 1 -d $(abspath $(FORMAL_BUILD))/head_slot_slot1 head_slot.sby slot1 \
+	  > $(abspath $(FORMAL_BUILD))/head_slot_slot1.log 2>&1
+	line=$$(grep -n 'assert (value == value_before' tb/formal/head_slot_check.sv | cut -d: -f1); \
+	grep -E "failed assertion head_slot_check\..* at head_slot_check\.sv:$$line\." $(FORMAL_BUILD)/head_slot_slot1.log
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/head_slot_slot1.log
