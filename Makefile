@@ -20,6 +20,9 @@ RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f)
 # stage's own inputs and the stamp of the stage before it
 hash = $(firstword $(shell { printf '%s\n' $(2) $(1); cat $(1); } | sha256sum))
 
+# a line for a check's log that names a file it read and the start of its content hash
+read_note = echo "$(1): read $(2), sha256 $$(sha256sum < $(2) | cut -c 1-16)"
+
 SYNTH_HASH := $(call hash,rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
 FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl flow/libraries.tcl constraints/func.sdc,$(SYNTH_HASH))
 SCAN_HASH := $(call hash,flow/scan_swap.tcl flow/libraries.tcl,$(FLOORPLAN_HASH))
@@ -465,13 +468,30 @@ compare-views-refuses: | $(VIEWS_DONE) $(VIEWS_B_DONE)
 	! python3 scripts/compare_views.py $(VIEWS) build/tests/views_b_pin_dropped > build/tests/views_b_pin_dropped.txt
 	grep -E '^compare FAIL abstracts differ at the pins' build/tests/views_b_pin_dropped.txt
 
+# the scan shift simulation, the four-state reset check and the two-stop timing on revision B's
+# routed netlist, parasitics and patched RTL
+REVB_NETLIST = $(REVB_OUT)/$(TOP).v
+
+.PHONY: scan-sim-b xcheck-b two-stop-b
+scan-sim-b: | $(REVB_DONE)
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(REVB_NETLIST) SCAN_BUILD=build/scan_sim_b
+
+xcheck-b: | $(REVB_DONE) $(RTL_B_DONE)
+	$(MAKE) --no-print-directory xcheck NETLIST=$(REVB_NETLIST) XCHECK_BUILD=build/xcheck_b \
+	  XCHECK_DESIGN=design_b.json XCHECK_RTL_ROOT=build/revb/
+
+two-stop-b: | $(REVB_DONE)
+	$(MAKE) --no-print-directory two-stop NETLIST=$(REVB_NETLIST) TWO_STOP_SPEF=$(REVB_OUT)/$(TOP).spef \
+	  TWO_STOP=build/two_stop_b
+
 # the whole sign-off of revision B, then the project's checks on it, as make signoff does for the base
 .PHONY: signoff-b
 signoff-b: | $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(TOP)_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_b || failed="$$failed signoff"; \
 	python3 scripts/signoff_excerpts.py build/signoff/$(TOP)_b $(VIEWS_B)/signoff_excerpts.txt || failed="$$failed excerpts"; \
-	for target in equiv-b revb-layers revb-layers-refuses revb-gates revb-spares check-views-b compare-views bench-revb; do \
+	for target in equiv-b revb-layers revb-layers-refuses revb-gates revb-spares check-views-b compare-views bench-revb \
+	  scan-sim-b xcheck-b two-stop-b; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	cp build/revb/layers.txt $(VIEWS_B)/layer_comparison.txt && cp build/revb/spares.txt $(VIEWS_B)/spares.txt \

@@ -20,8 +20,10 @@ SCAN_PREPARE = test -f $(1) || { echo "scan-sim: no netlist at $(1)"; exit 1; };
 # passes when every chain traces from scan_in to scan_out and shifts its pattern bit for bit
 scan-sim:
 	@$(call SCAN_PREPARE,$(NETLIST),$(SCAN_BUILD))
+	@{ $(call read_note,scan-sim,$(NETLIST)); echo "scan-sim: cell models from $(SCAN_CELL_DIR), memory models $(SCAN_MEMORY_MODELS)"; } \
+	  | tee $(SCAN_BUILD)/inputs.txt
 	python3 tb/scan/trace_chains.py $(NETLIST) --table $(SCAN_BUILD)/chains.txt --plusargs $(SCAN_BUILD)/chains.args
-	@$(call SCAN_SIM,$(NETLIST),$(SCAN_BUILD),$(SCAN_BUILD)/chains.args) > $(SCAN_BUILD)/run.log 2>&1; \
+	@{ cat $(SCAN_BUILD)/inputs.txt; $(call SCAN_SIM,$(NETLIST),$(SCAN_BUILD),$(SCAN_BUILD)/chains.args); } > $(SCAN_BUILD)/run.log 2>&1; \
 	  status=$$?; grep -E '^(chain|mismatch|SCAN)' $(SCAN_BUILD)/run.log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_BUILD)/run.log
 

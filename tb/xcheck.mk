@@ -2,8 +2,11 @@
 
 NETLIST ?= build/flow/final/srs_stop.v
 XCHECK_BUILD ?= build/xcheck
-XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-XCHECK_FILES_F := $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f)
+# revision B gives its design file and the folder that holds its patched rtl/
+XCHECK_DESIGN ?= design.json
+XCHECK_RTL_ROOT ?=
+XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(XCHECK_DESIGN)'))['files']))")
+XCHECK_FILES_F := $(addprefix $(XCHECK_RTL_ROOT),$(shell sed -e 's/\#.*//' -e 's://.*::' $(XCHECK_RTL_ROOT)rtl/files.f))
 XCHECK_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_CELL_MODELS = $(sort $(wildcard $(XCHECK_CELL_DIR)/asap7sc7p5t_*.v)) $(XCHECK_CELL_DIR)/empty.v
 XCHECK_MEMORY_MODELS = rtl/models/fakeram7_256x256.v rtl/models/fakeregfile_64x64.v
@@ -21,8 +24,10 @@ xcheck: xcheck-rtl xcheck-netlist
 
 # the RTL with the project's clock gate and tie models
 xcheck-rtl:
-	@[ "$(XCHECK_RTL)" = "$(XCHECK_FILES_F)" ] || { echo "xcheck: design.json and rtl/files.f list different files"; exit 1; }
+	@[ "$(XCHECK_RTL)" = "$(XCHECK_FILES_F)" ] || { echo "xcheck: $(XCHECK_DESIGN) and $(XCHECK_RTL_ROOT)rtl/files.f list different files"; exit 1; }
+	@for file in $(XCHECK_RTL); do test -f $$file || { echo "xcheck: no RTL file $$file"; exit 1; }; done
 	@mkdir -p $(XCHECK_BUILD)/rtl
+	@echo "xcheck-rtl: read the files of $(XCHECK_DESIGN): $(XCHECK_RTL)" | tee $(XCHECK_BUILD)/rtl/inputs.txt
 	$(call XCHECK_RUN,$(wildcard tb/models/*.v) $(XCHECK_RTL),$(XCHECK_BUILD)/rtl/run.log)
 
 # the netlist with the kit's cell models, in zero delay
@@ -30,6 +35,8 @@ xcheck-netlist:
 	@test -f $(NETLIST) || { echo "xcheck: no netlist at $(NETLIST)"; exit 1; }
 	@test -f $(XCHECK_CELL_DIR)/empty.v || { echo "xcheck: no cell models in $(XCHECK_CELL_DIR)"; exit 1; }
 	@mkdir -p $(XCHECK_BUILD)/netlist
+	@{ $(call read_note,xcheck-netlist,$(NETLIST)); echo "xcheck-netlist: cell models from $(XCHECK_CELL_DIR), memory models $(XCHECK_MEMORY_MODELS)"; } \
+	  | tee $(XCHECK_BUILD)/netlist/inputs.txt
 	python3 tb/scan/flavour_cells.py $(NETLIST) $(XCHECK_CELL_MODELS) -o $(XCHECK_BUILD)/netlist/flavour_cells.v
 	$(call XCHECK_RUN,$(SIM_NETLIST_FLAGS) $(XCHECK_CELL_MODELS) $(XCHECK_BUILD)/netlist/flavour_cells.v \
 	  $(XCHECK_MEMORY_MODELS) $(NETLIST),$(XCHECK_BUILD)/netlist/run.log)
