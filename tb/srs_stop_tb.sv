@@ -258,6 +258,9 @@ module srs_stop_tb;
   int alone_unjudged;
   logic [63:0] forward_expected[CORES][$];
   logic [63:0] forward_seen[CORES][$];
+  // transfer cycle of every forward while forward_times_on is set
+  bit forward_times_on;
+  int forward_time[CORES][logic [63:0]];
   int transfers;
   logic [7:0] seen_field[int];
   int seen_transfer[int];
@@ -1365,6 +1368,8 @@ module srs_stop_tb;
       previous_snoop_data[q] = data[q];
       if (valid[q] && drive_snoop_ready[q]) begin
         forward_seen[q].push_back(data[q]);
+        if (forward_times_on)
+          forward_time[q][data[q]] = now;
         if (is_back_invalidate(data[q])) begin
           ack_wait.push_back('{line: data[q][36:0], core: q, due: now + ack_min + random.below(ack_max - ack_min + 1), since: now});
           if (line_feed.exists(data[q][36:0]))
@@ -3754,8 +3759,50 @@ module srs_stop_tb;
     expect_field(uid[7], 8'h81, "read after the owner's acknowledgment");
   endtask
 
+  // eight consecutive picks that each forward one snoop to core, from lane 0 or lane 1. With every
+  // ready high a pair's credit returns at the transfer of its decision, so the core must take each
+  // snoop in the cycle of that transfer.
+  task automatic case_forward_pace(int core, int lane);
+    logic [36:0] line[15];
+    int owner[15];
+    logic [63:0] data[15];
+    int uid[15];
+    for (int i = 0; i < 15; i++) begin
+      line[i] = line_in(i % BANKS, 160 + 2 * core + lane, 'hD00 + 16 * core + i);
+      owner[i] = i % 2 == lane || i == 14 ? core : (core + 1 + (i / 2) % 3) % CORES;
+      add_local(READ_UNIQUE, owner[i], line[i]);
+    end
+    send_locals();
+    settle();
+
+    for (int i = 0; i < 15; i++)
+      step(READ_ONCE, line[i]);
+    for (int q = 0; q < CORES; q++)
+      forward_time[q].delete();
+    forward_times_on = 1;
+    place_steps();
+    for (int i = 0; i < 15; i++) begin
+      uid[i] = placed[i];
+      data[i] = snoops[uid[i]].data;
+    end
+    settle();
+    forward_times_on = 0;
+    for (int i = 0; i < 15; i++) begin
+      expect_place(uid[i], uid[0], i % 2, i / 2, $sformatf("pace case %0d.%0d, snoop %0d", core, lane, i));
+      expect_field(uid[i], read_field(4'(1 << owner[i]), 1), $sformatf("pace case %0d.%0d, read of %h", core, lane, line[i]));
+      if (!forward_time[owner[i]].exists(data[i]))
+        fail($sformatf("pace case %0d.%0d: core %0d never took %s", core, lane, owner[i], describe(data[i])));
+      else if (seen_time.exists(uid[i]) && forward_time[owner[i]][data[i]] != seen_time[uid[i]])
+        fail($sformatf("pace case %0d.%0d: core %0d took %s in cycle %0d, its decision went in cycle %0d", core, lane,
+                       owner[i], describe(data[i]), forward_time[owner[i]][data[i]], seen_time[uid[i]]));
+    end
+  endtask
+
   task automatic test_revb_owner();
     start_up();
+    for (int c = 0; c < CORES; c++)
+      for (int lane = 0; lane < 2; lane++)
+        case_forward_pace(c, lane);
     case_clear_owner();
     case_clear_owner_row();
     case_report_ways();
