@@ -30,9 +30,9 @@ and 100 ps for the link within the 822 ps of a hop. The input half holds the inj
 decision, while the output half is the hop register's wire to the port. The flat timing of two abutted stops is the check of the hop (``make two-stop``). Two
 copies of the routed stop, each with its own extracted wires, are joined through link cells
 that carry the allowance: setup is timed with 60 ps of link delay and 40 ps of skew either
-way, hold with no link delay and the whole 100 ps as skew either way. On the layout of run
-019 the worst hop keeps +135.3 ps of setup at the slow corner and +18.6 ps of hold at the
-fast corner.
+way, hold with no link delay and the whole 100 ps as skew either way. In run 031 the worst
+hop keeps +122.5 ps of setup at the slow corner and +16.0 ps of hold at the fast corner on
+revision A, and +122.4 ps and +16.0 ps on revision B (``make two-stop-b``).
 
 Stop numbers
 ------------
