@@ -31,3 +31,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 030_forward_pace,bench,,,,,,,,5573563
 031_release_101_signoff,signoff,20.9,0,9.9,0,0,10338,80407,5573563
 031_release_101_signoff_b,signoff_b,21.0,0,9.9,0,0,10338,80407,5573563
+032_release_101_runs,release,20.9,0,9.9,0,0,10338,80407,eb0ae16
+032_release_101_runs_b,release_b,21.0,0,9.9,0,0,10338,80407,eb0ae16

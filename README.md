@@ -13,25 +13,26 @@ decision to the response network. The same block is placed 16 times. Kit ASAP7,
 
 ## Targets and results
 
-Both revisions are signed off. Their figures come from run 028
-(`runs/028_release_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit 9344f0e, which rebuilt revision A from synthesis to GDS, applied the revision B ECO
-to it, and ran both sign-off configurations and every project check. Both sign-off runs ended
-SIGNOFF PASS, revision A with 28 checks passed and revision B with 29 (frozen judges
-revision B alone), and every project check passed. The figures are recorded in
-`runs/signoff.csv` and the excerpts in `runs/signoff/run_028_a.txt` and
-`runs/signoff/run_028_b.txt`. Revision A is the layout of run 025
+Both revisions are signed off. Their figures come from run 031
+(`runs/031_release_101_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 5573563, which rebuilt revision A from synthesis to GDS, applied the
+revision B ECO to it, and ran both sign-off configurations and every project check of both
+revisions, revision B's scan shift simulation, four-state reset check and two-stop timing
+included. Both sign-off runs ended SIGNOFF PASS, revision A with 28 checks passed and
+revision B with 29 (frozen judges revision B alone), and every project check passed. The
+figures are recorded in `runs/signoff.csv` and the excerpts in `runs/signoff/run_031_a.txt`
+and `runs/signoff/run_031_b.txt`. Revision A is the layout of run 025
 (`runs/025_owner_register_place.rst`), and revision B is its metal-only respin
 (`make revb`, `runs/027_single_pick_repeater.rst`). Where a figure comes from another run,
 the cell names it.
 
-| target | specification | revision A (run 028, commit 9344f0e) | revision B (run 028, commit 9344f0e) |
+| target | specification | revision A (run 031, commit 5573563) | revision B (run 031, commit 5573563) |
 |---|---|---|---|
 | `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +21.0 ps at sign-off; +0.7 ps in the ECO's extraction, change 1 +171.1 ps, change 2 +458.0 ps |
 | hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +9.9 ps at sign-off; +10.2 ps in the ECO's extraction, change 1 +40.9 ps, change 2 +27.5 ps |
 | electrical limits (slew, capacitance) | library and SDC limits | met at every pin in both modes and all corners, worst slew 0.254 ns of 0.32 ns | the same; the ECO stage also checks every net that it touches |
 | pick-loop setup slack | at least 100 ps | +183.4 ps on the sign-off parasitics | +183.4 ps on the sign-off parasitics |
-| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +122.5 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | setup +122.4 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way (run 027, by hand) |
+| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +122.5 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | setup +122.4 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way |
 | ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | same constraints |
 | throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | 1995; 993 while SINGLE_PICK is set, 1994 after it clears |
 | window close to decision | at most 8 cycles | 7 | 7 |
@@ -44,37 +45,42 @@ the cell names it.
 | signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | ECO wires from V1 up, 184 nets rerouted |
 | spares | at least 1.5%, within 30 um | 1,591 (1.98%) in 43 groups, farthest cell 28.7 um | 14 used (change 1: 2 AND2, change 2: 9 gates and 3 flops), 1,534 left |
 | gates per change | at most 30 | | change 1: 2, change 2: 12 |
-| scan | 16 chains | 15 on `core_clk` (702 to 705 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | chains unchanged, all shift in simulation (run 027, by hand) |
+| scan | 16 chains | 15 on `core_clk` (702 to 705 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | chains unchanged, all 16 shift in simulation of the routed netlist |
 | SLVT share | at most 28% | 21.6% of the instances without taps | same cells |
 | clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 352.4-403.3 ps at all 10,586 sinks, 364.1-384.6 ps at the 40 macro clock pins; `cfg_clk` 206.7-216.0 ps; at sign-off the port registers lie within 14.8 ps of the mean | clock tree frozen |
 | static IR drop | at most 3% per rail | 2.54% | 2.54% |
 | power, typical corner, workload | | 205.7 mW, 178.3 mW of it in the macros | 205.7 mW |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | none unknown in the routed netlist (run 027, by hand) |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | none unknown in a four-state simulation of the patched RTL and the routed netlist |
 | coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches | 100% of lines, 99.3% of branches |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic; 90.0% and 95.0% by the main bench alone |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic, also by the main bench alone |
 | equivalence | | routed netlist equal to the RTL with `scan_en` at 0 (`make equiv-final`); sign-off's equiv and rtl checks pass | routed netlist equal to the patched RTL with `scan_en` at 0 (`make equiv-b`); sign-off's equiv and rtl checks pass |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked against the netlist, DEF and constraints | all written and checked; the same pins and arcs as revision A, with timing values that move by up to 91.2 ps at `reg_ring_in[0]` (integration notes) |
 
 Revision B's ECO, drawn by `make image-revb`: the 29 nets that it rewired, by layer, with
 the spare groups' tie nets left out, and the 14 spares that it used (the ECO of run 027,
-which run 028 rebuilt).
+which runs 028 and 031 rebuilt).
 
 ![revision B ECO wires](doc/images/revb_eco.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit b907b36. It delivers both revisions, each signed off at the same
-locked limits. `signoff run --release` ran on both configurations from a clean checkout of
-that commit, with an empty build folder (run 029, `runs/029_release_runs.rst`):
+Release 1.0.1 is commit eb0ae16, which holds the sign-off record of run 031. It delivers both
+revisions, each signed off at the same locked limits. `signoff run --release` ran on both
+configurations from a clean checkout of that commit, with an empty build folder (run 032,
+`runs/032_release_101_runs.rst`):
 
 | configuration | release verdict | mutants by the design's own bench |
 |---|---|---|
 | `signoff/srs_stop.toml` (revision A) | SIGNOFF PASS, 29 passed, record 21 of 21 | 28 of 30, 19 of 20 in control logic |
-| `signoff/srs_stop_b.toml` (revision B) | SIGNOFF PASS, 30 passed, record 20 of 20 | 27 of 30, 19 of 20 in control logic |
+| `signoff/srs_stop_b.toml` (revision B) | SIGNOFF PASS, 30 passed, record 20 of 20 | 28 of 30, 19 of 20 in control logic |
 
-The commits after b907b36 add the picture of revision B's ECO (`make image-revb`), run
-records, the testbench's notes and this README. They change no RTL, patch, constraint, flow stage or sign-off
-configuration.
+Release 1.0 (commit b907b36, run 029) left revision B's own bench at 27 of 30 mutants, and ran
+revision B's scan shift simulation, four-state reset check and two-stop timing by hand. Release
+1.0.1 runs those three in `make signoff`, adds the forward-port timing case of `revb_owner`
+that catches the fourth survivor (run 030), and adds property checks for two survivors. The
+RTL, the patches in `eco/`, the constraints and the flow stages are those of release 1.0, and
+both revisions rebuild to the same routed netlists. The commits after eb0ae16 add run records,
+the two-stop figures of the integration notes and this README.
 
 `make views` writes the hand-off of revision A to `build/views` and that of revision B to
 `build/views_b`. `make signoff` adds each revision's sign-off excerpts and, for revision B,
@@ -115,7 +121,8 @@ Closed:
   `eco/` (`make rtl-b` applies them to a copy, and `rtl/` stays as revision A);
 - testbench with reference model: twelve runs pass on revision A, also from random register
   and memory contents, and sixteen on revision B (`make bench-revb`), with directed runs for
-  each revision B behaviour;
+  each revision B behaviour; revision B's twelve main runs catch as many mutants as its whole
+  draw;
 - the flow from synthesis to GDS: floorplan, scan swap, power grid, placement with spares
   (a spare group at each lane's clear-owner register) and 16 scan chains, clock trees, global
   and detailed routing with no router violation, an ECO stage on extracted wires, fill, GDS
@@ -127,33 +134,36 @@ Closed:
   utilization, keep-out, layers, pins, macros, chains), scan shift simulation, four-state
   reset check, flat timing of two abutted stops, clock-tree report, pick loop on the
   sign-off parasitics, kept nets, slack against the open list, hand-off views and their
-  comparison between the revisions, a property check of the dispatcher for a surviving
-  mutant, and revision B's layer comparison, gate count, spares list and the ECO stage's
-  own limit check;
-- both revisions signed off in run 028 (`make signoff` from a clean checkout of 9344f0e),
+  comparison between the revisions, property checks of the dispatcher and the reorder
+  buffer for the three surviving mutants, and revision B's layer comparison, gate count,
+  spares list and the ECO stage's own limit check;
+- the scan shift simulation, the four-state reset check and the two-stop timing on both
+  revisions in `make signoff`, each on its own revision's netlist, parasitics and RTL;
+- both revisions signed off in run 031 (`make signoff` from a clean checkout of 5573563),
   with every project check passed, and `signoff/pending` empty;
-- the release runs of both configurations (run 029), the hand-off of both revisions, and
-  release 1.0.
+- the release runs of both configurations (run 032), the hand-off of both revisions, and
+  release 1.0.1.
 
-Open: no check of the sign-off or of the project fails. Not run, run by hand only, or
-listed as a miss:
-- the scan shift simulation and the four-state reset check on revision B's routed netlist
-  were run by hand (run 027), not by `make signoff`;
-- the two-stop timing of revision B was run by hand (run 027), not by `make signoff`;
+Open: no check of the sign-off or of the project fails. Not run or listed as a miss:
 - the sign-off DRC runs on 118 of the die's 589 windows, as the command draws them;
-- three mutants survive on both revisions; the testbench's notes give why no test reaches
-  them, and a property check covers one of them;
-- at a release the mutant check counts revision B's main bench alone, and then a fourth
-  mutant survives (`cluster_out.sv`, the last-item flag of core 3's forward port), which
-  only a run of the second bench catches; a main-bench run that catches it is not written
-  (run 029).
+- three mutants survive on both revisions (the regfile model's read data, head slot 2's
+  empty flag and an entry of the dispatcher's second successor table). The sign-off command
+  does not try its analysis of unused differences at this size. A property check proves for
+  each the condition that the testbench's notes build on, and the step from that condition
+  to unchanged outputs is reasoning: no check compares a mutant's outputs with the RTL's;
+- the testbench's notes list what the bench does not cover, among them the forward ports'
+  pace with more than one snoop a pair or with ready toggling;
+- CI runs the scan shift simulation and the four-state reset check of revision A only, and
+  the two-stop timing of neither; `make signoff` runs all three on both revisions;
+- `make signoff` peaks at about 37 GB of the machine's 47 GB with both revisions side by
+  side.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/files.f` is the compile order, `rtl/models/` the behavioural models of the two SRAM macros |
-| `tb/` | the self-checking top-level testbench and its reference model (`tb/README.rst`), the scan shift simulation (`tb/scan/`), the four-state reset check (`tb/xcheck/`) and the dispatcher's property check (`tb/formal/`) |
+| `tb/` | the self-checking top-level testbench and its reference model (`tb/README.rst`), the scan shift simulation (`tb/scan/`), the four-state reset check (`tb/xcheck/`) and the property checks of the dispatcher and the reorder buffer (`tb/formal/`) |
 | `model/` | the two Murphi ordering models (`make model`, outside CI) |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final, and the hand-off views (`make views`, described in the integration notes) |
@@ -186,10 +196,11 @@ of the synthesized, placed and routed netlists against the RTL and of revision B
 netlist against the patched RTL; `signoff run --early` on the placed design and the sign-off
 command's placement, macro and grid checks on it; the project's floorplan, kept-net, slack
 and routed-layout checks; the scan shift simulation, the four-state reset check and the
-dispatcher's property check; revision B's layer comparison, gate count and spares list; and
-the refusal of a bad input by each of the floorplan, kept-net, view, scan, reset, property,
-gate and spares checks. `make signoff` runs the whole sign-off and every project check of
-both revisions, side by side once the shared results are built (about 1 h 35 min, and up to
-about 39 GB of memory). `make bench` runs
+property checks of the dispatcher and the reorder buffer; revision B's layer comparison, gate
+count and spares list; and the refusal of a bad input by each of the floorplan, kept-net,
+view, scan, reset, property, gate and spares checks. `make signoff` runs the whole sign-off
+and every project check of both revisions, side by side once the shared results are built
+(1 h 52 min in run 031, and up to about 37 GB of memory); `make scan-sim-b`, `make xcheck-b`
+and `make two-stop-b` run revision B's three alone. `make bench` runs
 the testbench alone, `make bench-revb` the revision B bench, `make revb` the revision B ECO,
 `make image-revb` its picture, `make model` the Murphi models.
