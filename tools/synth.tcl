@@ -1,11 +1,20 @@
-lassign $argv out_dir file_list sdc_file
+lassign $argv out_dir file_list sdc_file settings_file
 set top srs_stop
 set platform $env(FLOW_HOME)/platforms/asap7
 
 set_thread_count 8
 
-# slow corner, RVT and LVT only, since SLVT is left to timing repair
-foreach vt {R L} {
+# a speed grade's settings, in place of the values below
+set ::settings {}
+if {$settings_file ne ""} { source $settings_file }
+proc setting {name default} {
+  if {[dict exists $::settings $name]} { return [dict get $::settings $name] }
+  return $default
+}
+
+# slow corner, RVT and LVT only, since SLVT is left to timing repair. The first flavour read gives
+# the flops.
+foreach vt [setting synth_flavours {R L}] {
   foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz
   }
