@@ -16,6 +16,20 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f)
 
+# what a speed grade gives the same stages in place of revision A's: constraints, the folder that
+# holds its RTL copy, the sources that copy is made from, the flow's settings, the pin positions
+# and the build folder (section "Speed grade srs_stop_1250" below)
+FLOW_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+RTL_ROOT ?= .
+RTL_SOURCES ?= rtl/files.f $(RTL_FILES)
+RTL_COPY_DONE ?=
+FLOW_SETTINGS ?=
+PIN_REFERENCE ?=
+PIN_REFERENCE_DONE ?=
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+FLOW_ENV = SDC=$(FLOW_SDC) SETTINGS=$(FLOW_SETTINGS)
+
 # a stage is redone only when the content of its inputs changes, so each stamp is named by a hash over the
 # stage's own inputs and the stamp of the stage before it
 hash = $(firstword $(shell { printf '%s\n' $(2) $(1); cat $(1); } | sha256sum))
@@ -23,21 +37,21 @@ hash = $(firstword $(shell { printf '%s\n' $(2) $(1); cat $(1); } | sha256sum))
 # a line for a check's log that names a file it read and the start of its content hash
 read_note = echo "$(1): read $(2), sha256 $$(sha256sum < $(2) | cut -c 1-16)"
 
-SYNTH_HASH := $(call hash,rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
-FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl flow/libraries.tcl constraints/func.sdc,$(SYNTH_HASH))
-SCAN_HASH := $(call hash,flow/scan_swap.tcl flow/libraries.tcl,$(FLOORPLAN_HASH))
-PDN_HASH := $(call hash,flow/pdn.tcl flow/libraries.tcl,$(SCAN_HASH))
-PLACE_HASH := $(call hash,flow/place.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(PDN_HASH))
-CTS_HASH := $(call hash,flow/cts.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(PLACE_HASH))
-GROUTE_HASH := $(call hash,flow/groute.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(CTS_HASH))
-DROUTE_HASH := $(call hash,flow/droute.tcl flow/libraries.tcl,$(GROUTE_HASH))
-ECO_HASH := $(call hash,flow/eco.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(DROUTE_HASH))
-FINAL_HASH := $(call hash,flow/final.tcl flow/netlist_queries.tcl flow/libraries.tcl,$(ECO_HASH))
-VIEWS_HASH := $(call hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(FINAL_HASH))
-EARLY_HASH := $(call hash,constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*.toml design.json),$(PLACE_HASH))
+SYNTH_HASH := $(call hash,$(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) $(FLOW_SETTINGS))
+FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl flow/libraries.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(SYNTH_HASH) $(PIN_REFERENCE_DONE))
+SCAN_HASH := $(call hash,flow/scan_swap.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(FLOORPLAN_HASH))
+PDN_HASH := $(call hash,flow/pdn.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(SCAN_HASH))
+PLACE_HASH := $(call hash,flow/place.tcl flow/netlist_queries.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(PDN_HASH))
+CTS_HASH := $(call hash,flow/cts.tcl flow/netlist_queries.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(PLACE_HASH))
+GROUTE_HASH := $(call hash,flow/groute.tcl flow/netlist_queries.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(CTS_HASH))
+DROUTE_HASH := $(call hash,flow/droute.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(GROUTE_HASH))
+ECO_HASH := $(call hash,flow/eco.tcl flow/netlist_queries.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(DROUTE_HASH))
+FINAL_HASH := $(call hash,flow/final.tcl flow/netlist_queries.tcl flow/libraries.tcl $(FLOW_SETTINGS),$(ECO_HASH))
+VIEWS_HASH := $(call hash,flow/views.tcl $(FLOW_SDC) $(SHIFT_SDC),$(FINAL_HASH))
+EARLY_HASH := $(call hash,$(FLOW_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml design*.json),$(PLACE_HASH))
 EQUIV_HASH := $(call hash,scripts/equiv_netlist.tcl,$(PLACE_HASH))
 EQUIV_FINAL_HASH := $(call hash,scripts/equiv_netlist.tcl,$(FINAL_HASH))
-CHECK_HASH := $(call hash,scripts/check_floorplan.tcl flow/place.tcl flow/floorplan.tcl,$(PLACE_HASH))
+CHECK_HASH := $(call hash,scripts/check_floorplan.tcl flow/place.tcl flow/floorplan.tcl $(FLOW_SETTINGS),$(PLACE_HASH))
 
 SYNTH_DONE := $(BUILD)/synth/done.$(SYNTH_HASH)
 FLOORPLAN_DONE := $(BUILD)/floorplan/done.$(FLOORPLAN_HASH)
@@ -56,7 +70,7 @@ EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
 EQUIV_FINAL_DONE := $(BUILD)/equiv_final/done.$(EQUIV_FINAL_HASH)
 CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
 
-.PHONY: all synth floorplan place cts groute droute eco final views check-views check-views-refuses early equiv equiv-final check-floorplan check-floorplan-refuses image image-final
+.PHONY: all synth floorplan place cts groute droute eco final views layout-views check-views check-views-refuses early equiv equiv-final check-floorplan check-floorplan-refuses image image-final
 all: final views
 
 synth: $(SYNTH_DONE)
@@ -68,6 +82,7 @@ droute: $(DROUTE_DONE)
 eco: $(ECO_DONE)
 final: $(FINAL_DONE)
 views: $(VIEWS_DONE)
+layout-views: $(VIEWS_DONE)
 early: $(EARLY_DONE)
 equiv: $(EQUIV_DONE)
 equiv-final: $(EQUIV_FINAL_DONE)
@@ -78,38 +93,38 @@ check-floorplan: $(CHECK_DONE)
 define SYNTH_STAGE
 	rm -rf $(2) && mkdir -p $(2)
 	cd $(1) && cp --parents rtl/files.f $(RTL_FILES) $(abspath $(2))/
-	$(SYNTH_RUN) tools/synth.tcl $(2) $(2)/rtl/files.f constraints/func.sdc > $(2)/log.txt 2>&1 \
+	$(SYNTH_RUN) tools/synth.tcl $(2) $(2)/rtl/files.f $(FLOW_SDC) $(FLOW_SETTINGS) > $(2)/log.txt 2>&1 \
 	  || { tail -n 20 $(2)/log.txt; exit 1; }
 	grep -E '^(cells|registers|area|worst)' $(2)/results.txt
 endef
 
-$(SYNTH_DONE):
-	$(call SYNTH_STAGE,.,$(BUILD)/synth)
+$(SYNTH_DONE): | $(RTL_COPY_DONE)
+	$(call SYNTH_STAGE,$(RTL_ROOT),$(BUILD)/synth)
 	touch $@
 
-$(FLOORPLAN_DONE): | $(SYNTH_DONE)
+$(FLOORPLAN_DONE): | $(SYNTH_DONE) $(PIN_REFERENCE_DONE)
 	rm -rf $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan
-	OUT_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/$(TOP).v SDC=constraints/func.sdc \
+	OUT_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/$(TOP).v $(FLOW_ENV) PIN_REFERENCE=$(PIN_REFERENCE) \
 	  $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/log.txt 2>&1 || { tail -n 20 $(BUILD)/floorplan/log.txt; exit 1; }
 	cat $(BUILD)/floorplan/floorplan.txt
 	touch $@
 
 $(SCAN_DONE): | $(FLOORPLAN_DONE)
 	rm -rf $(BUILD)/scan_swap && mkdir -p $(BUILD)/scan_swap
-	OUT_DIR=$(BUILD)/scan_swap INPUT_DB=$(BUILD)/floorplan/$(TOP).odb SDC=constraints/func.sdc \
+	OUT_DIR=$(BUILD)/scan_swap INPUT_DB=$(BUILD)/floorplan/$(TOP).odb $(FLOW_ENV) \
 	  $(PNR_RUN) flow/scan_swap.tcl > $(BUILD)/scan_swap/log.txt 2>&1 || { tail -n 20 $(BUILD)/scan_swap/log.txt; exit 1; }
 	grep 'scan swap' $(BUILD)/scan_swap/log.txt
 	touch $@
 
 $(PDN_DONE): | $(SCAN_DONE)
 	rm -rf $(BUILD)/pdn && mkdir -p $(BUILD)/pdn
-	OUT_DIR=$(BUILD)/pdn INPUT_DB=$(BUILD)/scan_swap/$(TOP).odb SDC=constraints/func.sdc \
+	OUT_DIR=$(BUILD)/pdn INPUT_DB=$(BUILD)/scan_swap/$(TOP).odb $(FLOW_ENV) \
 	  $(PNR_RUN) flow/pdn.tcl > $(BUILD)/pdn/log.txt 2>&1 || { tail -n 20 $(BUILD)/pdn/log.txt; exit 1; }
 	touch $@
 
 $(PLACE_DONE): | $(PDN_DONE)
 	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
-	OUT_DIR=$(BUILD)/place INPUT_DB=$(BUILD)/pdn/$(TOP).odb SDC=constraints/func.sdc \
+	OUT_DIR=$(BUILD)/place INPUT_DB=$(BUILD)/pdn/$(TOP).odb $(FLOW_ENV) \
 	  $(PNR_RUN) flow/place.tcl > $(BUILD)/place/log.txt 2>&1 || { tail -n 20 $(BUILD)/place/log.txt; exit 1; }
 	cat $(BUILD)/place/place.txt
 	touch $@
@@ -117,7 +132,7 @@ $(PLACE_DONE): | $(PDN_DONE)
 # back end: each stage reads the database of the one before and writes its own
 define BACK_END_STAGE
 	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
-	OUT_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(2)/$(TOP).odb SDC=constraints/func.sdc \
+	OUT_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(2)/$(TOP).odb $(FLOW_ENV) \
 	  $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 || { tail -n 20 $(BUILD)/$(1)/log.txt; exit 1; }
 endef
 
@@ -154,12 +169,12 @@ VIEW_SESSION = INPUT_DB=$(1)/$(TOP).odb SPEF=$(1)/$(TOP).spef $(PNR_RUN) flow/vi
 define VIEWS_STAGE
 	rm -rf $(2) && mkdir -p $(2)/logs
 	cp $(1)/$(TOP).gds $(1)/$(TOP).v $(1)/$(TOP).spef $(2)/
-	CORNER=slow SDC=constraints/func.sdc WRITE_SDC=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
+	CORNER=slow SDC=$(FLOW_SDC) WRITE_SDC=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
 	  $(VIEW_SESSION) > $(2)/logs/func.log 2>&1 || { tail -n 20 $(2)/logs/func.log; exit 1; }
-	CORNER=slow SDC=constraints/shift.sdc WRITE_SDC=$(2)/$(TOP)_shift.sdc \
+	CORNER=slow SDC=$(SHIFT_SDC) WRITE_SDC=$(2)/$(TOP)_shift.sdc \
 	  $(VIEW_SESSION) > $(2)/logs/shift.log 2>&1 || { tail -n 20 $(2)/logs/shift.log; exit 1; }
 	for mode in func shift; do \
-	  sed '/set_driving_cell/d' constraints/$$mode.sdc > $(2)/logs/model_$$mode.sdc; \
+	  sed '/set_driving_cell/d' $(dir $(FLOW_SDC))$$mode.sdc > $(2)/logs/model_$$mode.sdc; \
 	  for corner in slow fast; do \
 	    CORNER=$$corner SDC=$(2)/logs/model_$$mode.sdc LIBERTY=$(2)/$(TOP)_$${mode}_$$corner.lib \
 	      $(VIEW_SESSION) > $(2)/logs/model_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(2)/logs/model_$${mode}_$$corner.log; exit 1; }; \
@@ -172,7 +187,7 @@ $(VIEWS_DONE): | $(FINAL_DONE)
 	touch $@
 
 check-views: | $(VIEWS_DONE)
-	python3 scripts/check_views.py $(VIEWS) $(BUILD)/final/$(TOP).def constraints
+	python3 scripts/check_views.py $(VIEWS) $(BUILD)/final/$(TOP).def $(patsubst %/,%,$(dir $(FLOW_SDC)))
 
 # the check must refuse an abstract that lost a pin
 check-views-refuses: | $(VIEWS_DONE)
@@ -184,7 +199,7 @@ check-views-refuses: | $(VIEWS_DONE)
 
 $(EARLY_DONE): | $(PLACE_DONE)
 	rm -rf build/signoff_early
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out build/signoff_early
 	mkdir -p build/signoff_early && touch $@
 
 # the synthesized netlist, then the placed one with the scan enable held low and the scan outputs
@@ -221,6 +236,19 @@ $(CHECK_DONE): | $(PLACE_DONE)
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan/place.txt | grep -E '^(check|CHECK)'; \
 	  test $${PIPESTATUS[0]} -eq 0
 	touch $@
+
+# the worst setup paths of a stage by family, the port paths against the specification's budgets and
+# the pick loop, for a trial's run record; TRIAL_STAGE names the stage, and a routed stage is timed
+# on its SPEF
+TRIAL_STAGE ?= place
+RING_BUDGET ?= 380
+CLUSTER_BUDGET ?= 340
+.PHONY: trial-paths
+trial-paths:
+	INPUT_DB=$(BUILD)/$(TRIAL_STAGE)/$(TOP).odb SDC=$(FLOW_SDC) RING_BUDGET=$(RING_BUDGET) CLUSTER_BUDGET=$(CLUSTER_BUDGET) \
+	  $(if $(filter final,$(TRIAL_STAGE)),SPEF=$(BUILD)/final/$(TOP).spef) \
+	  $(PNR_RUN) scripts/trial_paths.tcl > $(BUILD)/$(TRIAL_STAGE)/trial_paths.log 2>&1; status=$$?; \
+	  grep -E '^(trial|family|port|pick)' $(BUILD)/$(TRIAL_STAGE)/trial_paths.log | tee $(BUILD)/$(TRIAL_STAGE)/trial_paths.txt; exit $$status
 
 # drawn large enough that the cells show, then scaled down to a small palette image
 image: | $(PLACE_DONE)
@@ -514,3 +542,42 @@ signoff: | $(FINAL_DONE) $(VIEWS_DONE) $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE
 	wait $$b || failed="$$failed signoff-b"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off runs of both revisions and the project's checks ran and passed"
+
+# speed grade srs_stop_1250: revision B's function with core_clk at 800 ps, in revision A's outline
+# and at its pin positions. The grade's RTL is revision B's copy with the grade's own patches on top,
+# and its flow is the same stages with its own constraints, settings and build folder.
+GRADE := srs_stop_1250
+GRADE_BUILD := build/$(GRADE)
+GRADE_PATCHES := $(sort $(wildcard grade_1250/*.patch))
+GRADE_SOURCES := rtl/files.f $(RTL_FILES) $(RTL_B_PATCHES) $(GRADE_PATCHES)
+GRADE_RTL_HASH := $(call hash,$(GRADE_SOURCES))
+GRADE_RTL_DONE := $(GRADE_BUILD)/rtl/done.$(GRADE_RTL_HASH)
+GRADE_VARS = BUILD=$(GRADE_BUILD)/flow VIEWS=$(GRADE_BUILD)/views \
+  FLOW_SDC=constraints/$(GRADE)/func.sdc SHIFT_SDC=constraints/$(GRADE)/shift.sdc \
+  RTL_ROOT=$(GRADE_BUILD) RTL_SOURCES='$(GRADE_SOURCES)' RTL_COPY_DONE=$(GRADE_RTL_DONE) \
+  FLOW_SETTINGS=flow/settings/$(GRADE).tcl SIGNOFF_CONFIG=signoff/$(GRADE).toml \
+  PIN_REFERENCE=$(BUILD)/floorplan/$(TOP).def PIN_REFERENCE_DONE=$(FLOORPLAN_DONE) \
+  RING_BUDGET=359 CLUSTER_BUDGET=321
+
+.PHONY: rtl-1250
+rtl-1250: $(GRADE_RTL_DONE)
+
+# the copy takes revision B's patched RTL, then each of the grade's patches, which must apply exactly
+$(GRADE_RTL_DONE): | $(RTL_B_DONE)
+	rm -rf $(GRADE_BUILD)/rtl && mkdir -p $(GRADE_BUILD)
+	cd build/revb && cp --parents rtl/files.f $(RTL_FILES) $(abspath $(GRADE_BUILD))/
+	touch $(GRADE_BUILD)/rtl/patch.log
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 -d $(GRADE_BUILD) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch >> $(GRADE_BUILD)/rtl/patch.log 2>&1 \
+	    && ! grep -q offset $(GRADE_BUILD)/rtl/patch.log \
+	    || { cat $(GRADE_BUILD)/rtl/patch.log; echo "$$patch does not apply exactly to revision B's RTL"; rm -rf $(GRADE_BUILD)/rtl; exit 1; }; \
+	done
+	touch $@
+
+# the grade's stages, each run by a make of its own with the grade's inputs; the pins come from
+# revision A's floorplan
+GRADE_STAGES := synth floorplan place cts groute droute eco final layout-views check-views equiv equiv-final early \
+  check-floorplan trial-paths
+.PHONY: $(addsuffix -1250,$(GRADE_STAGES))
+$(addsuffix -1250,$(GRADE_STAGES)): %-1250: | $(FLOORPLAN_DONE)
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)

@@ -9,7 +9,7 @@ set_max_transition 80 [all_outputs]
 bar_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set_dont_touch [get_nets {second_pick_flag *clear_owner_flag}]
+keep_respin_nets
 
 # clock wires
 # the tree runs on M4 to M7, whose resistance is well under the platform's clock estimate
@@ -30,7 +30,8 @@ estimate_parasitics -placement
 # pick loop
 # the respin puts one more gate into this loop, so the flow holds it 100 ps inside the cycle
 set loop_flops [pick_loop_flops [get_cells dispatch.*]]
-set_max_delay [expr {847 - 25 - 100}] -from $loop_flops -to $loop_flops
+set period [get_property [get_clocks core_clk] period]
+set_max_delay [expr {$period - 25 - 100}] -from $loop_flops -to $loop_flops
 
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_design

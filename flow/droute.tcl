@@ -4,7 +4,7 @@ set out_dir $::env(OUT_DIR)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
-set_dont_touch [get_nets {second_pick_flag *clear_owner_flag}]
+keep_respin_nets
 
 # detailed route
 # signals stay on M2 to M7, and the keep-out's blockage holds every wire below M6 out of it

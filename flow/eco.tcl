@@ -14,12 +14,13 @@ read_flow_constraints $::env(SDC)
 set_max_transition 80 [all_outputs]
 bar_cells
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_touch [get_nets {second_pick_flag *clear_owner_flag}]
+keep_respin_nets
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # pick loop
 set loop_flops [pick_loop_flops [get_cells dispatch.*]]
-set_max_delay [expr {847 - 25 - 100}] -from $loop_flops -to $loop_flops
+set period [get_property [get_clocks core_clk] period]
+set_max_delay [expr {$period - 25 - 100}] -from $loop_flops -to $loop_flops
 
 # repair on extracted wires
 # each round sizes and buffers the misses, routes the touched nets again and extracts. Sign-off's

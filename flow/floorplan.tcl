@@ -128,6 +128,30 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# pins of another layout of the same ports, copied shape for shape from the PINS section of its DEF
+proc copy_pins {block def_file} {
+  set text [read [open $def_file]]
+  if {![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "$def_file is not in this database's units"
+  }
+  if {![regexp {\nPINS ([0-9]+) ;(.*?)\nEND PINS} $text -> count section]} { error "no PINS section in $def_file" }
+  set pattern {\n +- (\S+) \+ NET [^\n]*\n +\+ PORT\n +\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n +\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set tech [ord::get_db_tech]
+  set copied 0
+  foreach {entry name layer x0 y0 x1 y1 x y} [regexp -all -inline $pattern $section] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of $def_file is not a port here" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  if {$copied != $count || $copied != [llength [$block getBTerms]]} {
+    error "copied $copied pins of $count in $def_file for [llength [$block getBTerms]] ports"
+  }
+  puts "pins: $copied copied from $def_file"
+}
+
 # pins
 # clockwise ring in on the west and out on the east, counter-clockwise the reverse, both at the belt.
 # Cluster ports go on the north over the centre, and register ring, clocks, resets, strap and scan on the
@@ -142,7 +166,11 @@ set_io_pin_constraint -region top:$centre_x0-$centre_x1 -pin_names [get_ports cl
 set south_x0 [expr {$keepout_x1 + 4.0}]
 set_io_pin_constraint -region bottom:$south_x0-$centre_x1 \
   -pin_names [get_ports {reg_ring_* core_clk cfg_clk core_rst_n cfg_rst_n stop_id* scan_*}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 5
+if {$::env(PIN_REFERENCE) eq ""} {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 5
+} else {
+  copy_pins $block $::env(PIN_REFERENCE)
+}
 
 set summary [open $out_dir/floorplan.txt w]
 puts $summary [format "die_um %.3f %.3f" $die_width $die_height]

@@ -16,6 +16,14 @@ foreach corner {slow fast} process {SS FF} {
   read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
 }
 
+# a speed grade's settings by stage, in place of the values that the stages give revision A
+set ::settings {}
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} { source $::env(SETTINGS) }
+proc setting {name default} {
+  if {[dict exists $::settings $name]} { return [dict get $::settings $name] }
+  return $default
+}
+
 proc read_physical_libraries {platform} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -41,6 +49,12 @@ proc read_flow_constraints {sdc} {
   # repairs keep the buffer behind every input and ahead of every output, which sign-off's
   # electrical check asks for
   set_opt_config -keep_port_buffers 1
+}
+
+# the nets that the respin rewires stay whole and keep their names
+proc keep_respin_nets {} {
+  set names [setting kept_nets {second_pick_flag *clear_owner_flag}]
+  if {[llength $names]} { set_dont_touch [get_nets $names] }
 }
 
 proc connect_supplies {} {

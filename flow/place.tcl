@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the nets that the respin rewires stay whole and keep their names
-set_dont_touch [get_nets {second_pick_flag *clear_owner_flag}]
+keep_respin_nets
 
 # first global placement, by wire length alone, as the map for spares and chains
 set density 0.60
