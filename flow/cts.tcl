@@ -16,7 +16,10 @@ keep_respin_nets
 set_wire_rc -clock -layer M5
 
 # clock trees
-set_cts_config -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} -root_buf BUFx24_ASAP7_75t_R
+set clock_buffers [setting cts_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}]
+set root_buffer [setting cts_root_buffer BUFx24_ASAP7_75t_R]
+unset_dont_use [get_lib_cells [lmap cell [concat $clock_buffers $root_buffer] { string cat */ $cell }]]
+set_cts_config -buf_list $clock_buffers -root_buf $root_buffer
 clock_tree_synthesis -max_skew 20 -max_sink_slew 70
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -35,7 +38,7 @@ set_max_delay [expr {$period - 25 - 100}] -from $loop_flops -to $loop_flops
 
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [setting cts_setup_margin 10]
 # hold delay goes first where the path has 100 ps of setup slack to spare, so that a port's zero
 # minimum input delay is paid on the port's branch and not at a register's D pin that a
 # critical path shares; a second pass repairs what is left

@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 
 # repair on global routes
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [setting groute_setup_margin 5]
 # hold delay goes first where the path has 100 ps of setup slack to spare, so that a port's zero
 # minimum input delay is paid on the port's branch and not at a register's D pin that a
 # critical path shares; a second pass repairs what is left

@@ -28,14 +28,14 @@ set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
 # core_clk: ring slots and notification
-# both are tighter than the specification's 359 ps. The input half of a hop keeps 775 - 425 = 350 ps
-# for its logic, the output half 775 - 450 = 325 ps for the wire from the hop register, and 100 ps
+# both are tighter than the specification's 359 ps. The input half of a hop keeps 775 - 405 = 370 ps
+# for its logic, the output half 775 - 470 = 305 ps for the wire from the hop register, and 100 ps
 # are left for the link wire and the clock skew between two stops
 set ring_inputs [get_ports {ring_cw_slot_in* ring_ccw_slot_in* ring_cw_notify_in* ring_ccw_notify_in*}]
 set ring_outputs [get_ports {ring_cw_slot_out* ring_ccw_slot_out* ring_cw_notify_out* ring_ccw_notify_out*}]
-set_input_delay {*}$core -max 425 $ring_inputs
+set_input_delay {*}$core -max 405 $ring_inputs
 set_input_delay {*}$core -min 0 $ring_inputs
-set_output_delay {*}$core -max 450 $ring_outputs
+set_output_delay {*}$core -max 470 $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 
 # core_clk: cluster ports

@@ -40,9 +40,9 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # core_clk: functional ports, as in the functional mode
 set ring_inputs [get_ports {ring_cw_slot_in* ring_ccw_slot_in* ring_cw_notify_in* ring_ccw_notify_in*}]
 set ring_outputs [get_ports {ring_cw_slot_out* ring_ccw_slot_out* ring_cw_notify_out* ring_ccw_notify_out*}]
-set_input_delay {*}$core -max 425 $ring_inputs
+set_input_delay {*}$core -max 405 $ring_inputs
 set_input_delay {*}$core -min 0 $ring_inputs
-set_output_delay {*}$core -max 450 $ring_outputs
+set_output_delay {*}$core -max 470 $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 set cluster_inputs [get_ports -filter "direction == input" cluster_*]
 set cluster_outputs [get_ports -filter "direction == output" cluster_*]
