@@ -317,7 +317,7 @@ check-kept-final: | $(FINAL_DONE)
 # the final layout's slack against the open items: a negative figure needs its row in signoff/pending
 .PHONY: check-slack
 check-slack: | $(FINAL_DONE)
-	python3 scripts/check_slack.py $(BUILD)/final/final.txt signoff/pending
+	python3 scripts/check_slack.py $(BUILD)/final/final.txt signoff/pending $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # the sign-off command's checks that need only the sources; coverage since the RTL freeze
 .PHONY: signoff-function
@@ -350,7 +350,7 @@ signoff-a: | $(FINAL_DONE) $(VIEWS_DONE)
 .PHONY: pick-loop-signoff
 pick-loop-signoff:
 	mkdir -p $(PICK_LOOP_OUT)
-	SIGNOFF_RUN=$(SIGNOFF_RUN) $(OPENROAD) -threads 4 -exit -no_splash scripts/pick_loop_signoff.tcl \
+	SIGNOFF_RUN=$(SIGNOFF_RUN) SDC=$(FLOW_SDC) $(OPENROAD) -threads 4 -exit -no_splash scripts/pick_loop_signoff.tcl \
 	  > $(PICK_LOOP_OUT)/log.txt 2>&1; status=$$?; grep -E '^(pick_loop_slack_ps|pick loop:)' $(PICK_LOOP_OUT)/log.txt; exit $$status
 SIGNOFF_RUN ?= build/signoff/$(TOP)
 PICK_LOOP_OUT ?= build/pick_loop
@@ -577,7 +577,53 @@ $(GRADE_RTL_DONE): | $(RTL_B_DONE)
 # the grade's stages, each run by a make of its own with the grade's inputs; the pins come from
 # revision A's floorplan
 GRADE_STAGES := synth floorplan place cts groute droute eco final layout-views check-views equiv equiv-final early \
-  check-floorplan trial-paths
+  check-floorplan trial-paths check-slack
 .PHONY: $(addsuffix -1250,$(GRADE_STAGES))
 $(addsuffix -1250,$(GRADE_STAGES)): %-1250: | $(FLOORPLAN_DONE)
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# the project's checks on the grade's routed layout, each as for revision A with the grade's files
+GRADE_FINAL := $(GRADE_BUILD)/flow/final
+GRADE_CHECK_VARS = FLOW_SDC=constraints/$(GRADE)/func.sdc SHIFT_SDC=constraints/$(GRADE)/shift.sdc
+.PHONY: check-layout-1250 check-layout-refuses-1250 scan-sim-1250 xcheck-1250 two-stop-1250 clock-report-1250
+.PHONY: pick-loop-signoff-1250 compare-views-1250
+check-layout-1250 check-layout-refuses-1250: check-layout%-1250: | final-1250
+	$(MAKE) --no-print-directory check-layout$* DEF=$(GRADE_FINAL)/$(TOP).def PIN_REFERENCE=$(BUILD)/floorplan/$(TOP).def \
+	  LAYOUT_CHECKS=build/layout_checks_1250
+
+scan-sim-1250: | final-1250
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(GRADE_FINAL)/$(TOP).v SCAN_BUILD=build/scan_sim_1250
+
+xcheck-1250: | final-1250
+	$(MAKE) --no-print-directory xcheck NETLIST=$(GRADE_FINAL)/$(TOP).v XCHECK_BUILD=build/xcheck_1250 \
+	  XCHECK_DESIGN=design_1250.json XCHECK_RTL_ROOT=$(GRADE_BUILD)/
+
+two-stop-1250: | final-1250
+	$(MAKE) --no-print-directory two-stop NETLIST=$(GRADE_FINAL)/$(TOP).v TWO_STOP_SPEF=$(GRADE_FINAL)/$(TOP).spef \
+	  TWO_STOP=build/two_stop_1250 $(GRADE_CHECK_VARS)
+
+clock-report-1250: | final-1250
+	$(MAKE) --no-print-directory clock-report DEF=$(GRADE_FINAL)/$(TOP).def SPEF=$(GRADE_FINAL)/$(TOP).spef \
+	  CLOCK_REPORT=build/clock_report_1250 $(GRADE_CHECK_VARS)
+
+pick-loop-signoff-1250:
+	$(MAKE) --no-print-directory pick-loop-signoff SIGNOFF_RUN=build/signoff/$(GRADE) PICK_LOOP_OUT=build/pick_loop_1250 \
+	  $(GRADE_CHECK_VARS)
+
+# the grade's views against revision A's at the pins
+compare-views-1250: | layout-views-1250 $(VIEWS_DONE)
+	python3 scripts/compare_views.py $(VIEWS) $(GRADE_BUILD)/views | tee $(GRADE_BUILD)/views/compare_views.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# the whole sign-off of the grade, then the project's checks on it, as for revision A
+.PHONY: signoff-1250
+signoff-1250: | final-1250 layout-views-1250 $(GRADE_RTL_DONE)
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(GRADE) || failed="$$failed signoff"; \
+	python3 scripts/signoff_excerpts.py build/signoff/$(GRADE) $(GRADE_BUILD)/views/signoff_excerpts.txt || failed="$$failed excerpts"; \
+	for target in equiv-final-1250 check-views-1250 compare-views-1250 scan-sim-1250 xcheck-1250 check-layout-1250 \
+	  clock-report-1250 two-stop-1250 pick-loop-signoff-1250; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1250: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1250: the sign-off run of the grade and the project's checks on it ran and passed"

@@ -325,6 +325,34 @@ run_check pin_sides {
     "west [dict get $counts west], east [dict get $counts east], north [dict get $counts north], south [dict get $counts south]; off their side [llength $misplaced][sample $misplaced], no side [llength $no_side][sample $no_side], at the keep-out [llength $at_keepout]"
 }
 
+# pins at the positions of a reference layout (the speed grade takes revision A's), shape for shape
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+  run_check pin_positions {
+    set text [read [open $::env(PIN_REFERENCE)]]
+    if {![regexp {\nPINS ([0-9]+) ;(.*?)\nEND PINS} $text -> count section]} { error "no PINS section in $::env(PIN_REFERENCE)" }
+    set pattern {\n +- (\S+) \+ NET [^\n]*\n +\+ PORT\n +\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n +\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set entries [regexp -all -inline $pattern $section]
+    if {[llength $entries] / 9 != $count} { error "read [expr {[llength $entries] / 9}] of $count pins in $::env(PIN_REFERENCE)" }
+    set moved {}
+    set missing {}
+    foreach {entry name layer x0 y0 x1 y1 x y} $entries {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { lappend missing $name; continue }
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$boxes ne [list [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]]} {
+        lappend moved $name
+      }
+    }
+    report pin_positions [expr {![llength $moved] && ![llength $missing]}] \
+      "[expr {$count - [llength $moved] - [llength $missing]}] of $count pins as in $::env(PIN_REFERENCE); moved [llength $moved][sample $moved], missing [llength $missing][sample $missing]"
+  }
+}
+
 # macros: filter banks in column pairs facing a channel, reorder buffers in rows either side of the belt
 run_check macros {
   set banks {}

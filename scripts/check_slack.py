@@ -1,7 +1,8 @@
 """Slack of the final layout against the open items.
 
 A negative setup or hold figure of the final layout, on extracted wires, fails unless
-signoff/pending holds the row of that check for the functional mode.
+signoff/pending holds the row of that check for the functional mode. The third argument names
+the configuration (srs_stop by default).
 """
 import re
 import sys
@@ -36,9 +37,10 @@ def listed(keys, item):
 def main():
     figures = read_figures(sys.argv[1])
     keys = pending_keys(sys.argv[2])
+    config = sys.argv[3] if len(sys.argv) > 3 else "srs_stop"
     failures = 0
-    for name, item in (("setup_wns_ps", "srs_stop:slack:setup/func/slow"),
-                       ("hold_wns_ps", "srs_stop:slack:hold/func/fast")):
+    for name, item in (("setup_wns_ps", f"{config}:slack:setup/func/slow"),
+                       ("hold_wns_ps", f"{config}:slack:hold/func/fast")):
         if name not in figures:
             print(f"check {name}: FAIL, no such figure in {sys.argv[1]}")
             failures += 1

@@ -20,14 +20,15 @@ LAYOUT_CASES := \
   macro_flipped:macros \
   pin_moved:pin_sides \
   net_unrouted:routed \
-  truncated:input
+  truncated:input \
+  $(if $(PIN_REFERENCE),pin_shifted:pin_positions)
 
 .PHONY: check-layout check-layout-refuses clock-report
 
 check-layout:
 	@test -r $(DEF) || { echo "check-layout: no DEF at $(DEF)"; exit 1; }
 	mkdir -p $(LAYOUT_CHECKS)
-	DEF=$(DEF) $(OPENROAD) -threads 4 -exit -no_splash scripts/check_layout.tcl 2>&1 \
+	DEF=$(DEF) PIN_REFERENCE=$(PIN_REFERENCE) $(OPENROAD) -threads 4 -exit -no_splash scripts/check_layout.tcl 2>&1 \
 	  | tee $(LAYOUT_CHECKS)/check_layout.txt | grep -E '^(check|CHECK|scan chain)'; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -60,12 +61,12 @@ check-layout-refuses:
 	test $$failed -eq 0
 
 $(REFUSALS)/base.txt:
-	DEF=$(DEF) $(OPENROAD) -threads 1 -exit -no_splash scripts/check_layout.tcl > $@ 2>&1 || true
+	DEF=$(DEF) PIN_REFERENCE=$(PIN_REFERENCE) $(OPENROAD) -threads 1 -exit -no_splash scripts/check_layout.tcl > $@ 2>&1 || true
 
 # the bad copy is removed once checked, because each is as large as the layout
 $(REFUSALS)/%.txt:
 	if DEF=$(DEF) BAD_DEF=$(REFUSALS)/$*.def $(OPENROAD) -threads 1 -exit -no_splash tests/cases/layout_$*.tcl > $(REFUSALS)/$*.make.log 2>&1; then \
-	  DEF=$(REFUSALS)/$*.def $(OPENROAD) -threads 1 -exit -no_splash scripts/check_layout.tcl > $@ 2>&1; \
+	  DEF=$(REFUSALS)/$*.def PIN_REFERENCE=$(PIN_REFERENCE) $(OPENROAD) -threads 1 -exit -no_splash scripts/check_layout.tcl > $@ 2>&1; \
 	  echo "check exit $$?" >> $@; \
 	else \
 	  echo "bad layout not made: $$(grep -m1 -E 'Error|ERROR' $(REFUSALS)/$*.make.log)" > $@; \
@@ -77,7 +78,7 @@ clock-report:
 	@test -r $(DEF) || { echo "clock-report: no DEF at $(DEF)"; exit 1; }
 	rm -rf $(CLOCK_REPORT) && mkdir -p $(CLOCK_REPORT)
 	for corner in slow fast; do \
-	  CORNER=$$corner DEF=$(DEF) SPEF=$(SPEF) SDC=constraints/func.sdc OUT=$(CLOCK_REPORT)/$$corner.txt \
+	  CORNER=$$corner DEF=$(DEF) SPEF=$(SPEF) SDC=$(FLOW_SDC) OUT=$(CLOCK_REPORT)/$$corner.txt \
 	    $(OPENROAD) -threads 4 -exit -no_splash scripts/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1 \
 	    || { tail -n 5 $(CLOCK_REPORT)/$$corner.log; exit 1; }; \
 	done

@@ -17,7 +17,8 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 read_db $run/layout/final.odb
 read_spef $run/parasitics/SS.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# the functional constraints of the configuration, revision A's unless SDC names others
+read_sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/func.sdc"}]
 source flow/netlist_queries.tcl
 
 set loop_flops [pick_loop_flops [get_cells dispatch.*]]
