@@ -612,7 +612,7 @@ pick-loop-signoff-1250:
 
 # the grade's views against revision A's at the pins
 compare-views-1250: | layout-views-1250 $(VIEWS_DONE)
-	python3 scripts/compare_views.py $(VIEWS) $(GRADE_BUILD)/views | tee $(GRADE_BUILD)/views/compare_views.txt; \
+	python3 scripts/compare_views.py --other-layout $(VIEWS) $(GRADE_BUILD)/views | tee $(GRADE_BUILD)/views/compare_views.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # the whole sign-off of the grade, then the project's checks on it, as for revision A

@@ -1,8 +1,10 @@
-"""usage: compare_views.py VIEWS_A VIEWS_B
+"""usage: compare_views.py [--other-layout] VIEWS_A VIEWS_B
 
 Compares the hand-off views of the two revisions at the pins: the abstract's size, pins and
 pin shapes, and each timing model's pins, arcs and table values. The pins must agree; what
-differs in the obstructions and the timing values is reported.
+differs in the obstructions and the timing values is reported. With --other-layout the second
+views come from a layout of their own, whose output drivers give some tables another load
+index; those tables are counted and not compared.
 """
 
 import re
@@ -64,7 +66,11 @@ def liberty_arcs(text):
 
 
 def main():
-    views_a, views_b = Path(sys.argv[1]), Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    other_layout = "--other-layout" in arguments
+    if other_layout:
+        arguments.remove("--other-layout")
+    views_a, views_b = Path(arguments[0]), Path(arguments[1])
     lef_a, lef_b = read(views_a / ("%s.lef" % TOP)), read(views_b / ("%s.lef" % TOP))
     if lef_a and lef_b:
         size_a, pins_a, _ = lef_macro(lef_a)
@@ -96,10 +102,13 @@ def main():
                 failures.append("no timing tables read from %s" % name)
                 continue
             missing, extra = set(arcs_a) - set(arcs_b), set(arcs_b) - set(arcs_a)
-            worst, where, changed, beyond = 0.0, "", 0, 0
+            worst, where, changed, beyond, reindexed = 0.0, "", 0, 0, 0
             for key in set(arcs_a) & set(arcs_b):
                 if len(arcs_a[key]) != len(arcs_b[key]):
-                    failures.append("%s: table %s has another size" % (name, key))
+                    if other_layout:
+                        reindexed += 1
+                    else:
+                        failures.append("%s: table %s has another size" % (name, key))
                     continue
                 difference = max((abs(a - b) for a, b in zip(arcs_a[key], arcs_b[key])), default=0.0)
                 if difference > 0:
@@ -108,8 +117,8 @@ def main():
                     beyond += 1
                 if difference > worst:
                     worst, where = difference, "%s from %s, %s %s" % key
-            print("%-26s %d tables in A, missing %d, extra %d, changed %d (%d by over 1 ps), largest change %.2f ps at %s" % (
-                name, len(arcs_a), len(missing), len(extra), changed, beyond, worst, where or "none"))
+            print("%-26s %d tables in A, missing %d, extra %d, other index %d, changed %d (%d by over 1 ps), largest change %.2f ps at %s" % (
+                name, len(arcs_a), len(missing), len(extra), reindexed, changed, beyond, worst, where or "none"))
             if missing or extra:
                 failures.append("%s: arcs differ" % name)
     for failure in failures:

@@ -37,7 +37,7 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 4000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
-# core_clk: functional ports, as in the functional mode
+# core_clk: functional ports
 set ring_inputs [get_ports {ring_cw_slot_in* ring_ccw_slot_in* ring_cw_notify_in* ring_ccw_notify_in*}]
 set ring_outputs [get_ports {ring_cw_slot_out* ring_ccw_slot_out* ring_cw_notify_out* ring_ccw_notify_out*}]
 set_input_delay {*}$core -max 405 $ring_inputs
@@ -46,9 +46,11 @@ set_output_delay {*}$core -max 470 $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 set cluster_inputs [get_ports -filter "direction == input" cluster_*]
 set cluster_outputs [get_ports -filter "direction == output" cluster_*]
-set_input_delay {*}$core -max 321 $cluster_inputs
+# the cluster ports keep revision A's 340 ps while shifting, the project's budget for every port in
+# the shift mode, because the 321 ps of the specification bind the functional mode only
+set_input_delay {*}$core -max 340 $cluster_inputs
 set_input_delay {*}$core -min 0 $cluster_inputs
-set_output_delay {*}$core -max 321 $cluster_outputs
+set_output_delay {*}$core -max 340 $cluster_outputs
 set_output_delay {*}$core -min 0 $cluster_outputs
 set core_statics [get_ports {core_rst_n stop_id*}]
 set_input_delay {*}$core -max 340 $core_statics
