@@ -367,11 +367,14 @@ setup-families:
 ci:
 	$(MAKE) tool-check
 	mkdir -p build
+	$(MAKE) floorplan rtl-1250
 	( $(MAKE) signoff-function > build/ci_function.log 2>&1; echo $$? > build/ci_function.status ) & \
+	( $(MAKE) ci-grade > build/ci_grade.log 2>&1; echo $$? > build/ci_grade.status ) & \
 	$(MAKE) ci-layout; status=$$?; wait; \
 	echo "signoff-function:"; cat build/ci_function.log; \
-	[ $$status -eq 0 ] && [ "$$(cat build/ci_function.status)" = 0 ]
-	@echo "ci: 36 passed, 0 failed"
+	echo "ci-grade:"; cat build/ci_grade.log; \
+	[ $$status -eq 0 ] && [ "$$(cat build/ci_function.status)" = 0 ] && [ "$$(cat build/ci_grade.status)" = 0 ]
+	@echo "ci: 43 passed, 0 failed"
 
 # the layout part of CI, which runs beside the sign-off command's function checks
 .PHONY: ci-layout
@@ -627,3 +630,16 @@ signoff-1250: | final-1250 layout-views-1250 $(GRADE_RTL_DONE)
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-1250: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1250: the sign-off run of the grade and the project's checks on it ran and passed"
+
+# the grade's part of CI: its function checks, and its flow through the final layout with the
+# checks that CI runs on revision A's; revision A's floorplan and revision B's RTL come first
+.PHONY: ci-grade signoff-function-1250
+ci-grade:
+	$(MAKE) signoff-function-1250
+	$(MAKE) final-1250
+	$(MAKE) check-slack-1250 check-floorplan-1250 check-layout-1250
+	$(MAKE) equiv-final-1250
+	$(MAKE) early-1250
+
+signoff-function-1250: | $(GRADE_RTL_DONE)
+	$(SIGNOFF) run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff_function_1250
