@@ -65,7 +65,8 @@ ECO_DONE := $(BUILD)/eco/done.$(ECO_HASH)
 FINAL_DONE := $(BUILD)/final/done.$(FINAL_HASH)
 VIEWS := build/views
 VIEWS_DONE := $(VIEWS)/done.$(VIEWS_HASH)
-EARLY_DONE := build/signoff_early/done.$(EARLY_HASH)
+EARLY_OUT ?= build/signoff_early
+EARLY_DONE := $(EARLY_OUT)/done.$(EARLY_HASH)
 EQUIV_DONE := $(BUILD)/equiv/done.$(EQUIV_HASH)
 EQUIV_FINAL_DONE := $(BUILD)/equiv_final/done.$(EQUIV_FINAL_HASH)
 CHECK_DONE := $(BUILD)/check_floorplan/done.$(CHECK_HASH)
@@ -198,9 +199,9 @@ check-views-refuses: | $(VIEWS_DONE)
 	grep -E '^check lef_pins +FAIL' build/tests/views_pin_dropped.txt
 
 $(EARLY_DONE): | $(PLACE_DONE)
-	rm -rf build/signoff_early
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out build/signoff_early
-	mkdir -p build/signoff_early && touch $@
+	rm -rf $(EARLY_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(EARLY_OUT)
+	mkdir -p $(EARLY_OUT) && touch $@
 
 # the synthesized netlist, then the placed one with the scan enable held low and the scan outputs
 # taken off both sides
@@ -262,7 +263,8 @@ image-final: | $(FINAL_DONE)
 	mkdir -p doc/images
 	DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/routed_large.png WIDTH=2800 SHOW_POWER=false QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/final/image.log 2>&1
-	convert $(BUILD)/final/routed_large.png -resize 1200x -colors 64 PNG8:doc/images/routed.png
+	convert $(BUILD)/final/routed_large.png -resize 1200x -colors 64 PNG8:$(IMAGE_FINAL)
+IMAGE_FINAL ?= doc/images/routed.png
 
 # the check must refuse a placement with a cell moved into the keep-out, and a grown die
 check-floorplan-refuses: | $(PLACE_DONE)
@@ -555,7 +557,8 @@ GRADE_PATCHES := $(sort $(wildcard grade_1250/*.patch))
 GRADE_SOURCES := rtl/files.f $(RTL_FILES) $(RTL_B_PATCHES) $(GRADE_PATCHES)
 GRADE_RTL_HASH := $(call hash,$(GRADE_SOURCES))
 GRADE_RTL_DONE := $(GRADE_BUILD)/rtl/done.$(GRADE_RTL_HASH)
-GRADE_VARS = BUILD=$(GRADE_BUILD)/flow VIEWS=$(GRADE_BUILD)/views \
+GRADE_VARS = BUILD=$(GRADE_BUILD)/flow VIEWS=$(GRADE_BUILD)/views EARLY_OUT=$(GRADE_BUILD)/signoff_early \
+  IMAGE_FINAL=doc/images/routed_1250.png \
   FLOW_SDC=constraints/$(GRADE)/func.sdc SHIFT_SDC=constraints/$(GRADE)/shift.sdc \
   RTL_ROOT=$(GRADE_BUILD) RTL_SOURCES='$(GRADE_SOURCES)' RTL_COPY_DONE=$(GRADE_RTL_DONE) \
   FLOW_SETTINGS=flow/settings/$(GRADE).tcl SIGNOFF_CONFIG=signoff/$(GRADE).toml \
@@ -580,7 +583,7 @@ $(GRADE_RTL_DONE): | $(RTL_B_DONE)
 # the grade's stages, each run by a make of its own with the grade's inputs; the pins come from
 # revision A's floorplan
 GRADE_STAGES := synth floorplan place cts groute droute eco final layout-views check-views equiv equiv-final early \
-  check-floorplan trial-paths check-slack
+  check-floorplan trial-paths check-slack image-final
 .PHONY: $(addsuffix -1250,$(GRADE_STAGES))
 $(addsuffix -1250,$(GRADE_STAGES)): %-1250: | $(FLOORPLAN_DONE)
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
