@@ -1158,3 +1158,102 @@ Besides the spares, change 2 moves one input of the CONTROL read mux (an AO32 of
 onto the spare that forms the new read bit, and the three tie cells that the changes free
 stay in place, each on a net of its own. 1,534 spares are left: 169 flops and 1,365
 gates.
+
+Speed grade srs_stop_1250
+-------------------------
+
+The speed grade ``srs_stop_1250`` runs ``core_clk`` at 1.25 GHz (800 ps). It carries revision
+B's function, with both changes built from logic, and sits in revision A's outline with
+revision A's pins, so sixteen grade stops abut on the ring as the released ones do. Every
+other target of this specification holds for the grade, except the port budgets and the
+macro power, which scale with the period:
+
+.. list-table:: Targets that change at the grade
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - target
+     - 847 ps
+     - 800 ps
+   * - ``core_clk`` period
+     - 847 ps
+     - 800 ps
+   * - ring ports, in and out
+     - 380 ps
+     - 359 ps
+   * - cluster ports, in and out
+     - 340 ps
+     - 321 ps
+   * - macro power, 256x256 and 64x64
+     - 4.0 and 1.0 mW
+     - 4.24 and 1.06 mW
+
+The cluster budgets bind the functional mode. While the chains shift, the cluster ports keep
+340 ps, the budget that the sign-off configuration gives every port in the shift mode.
+
+Hop budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The link allowance stays 100 ps. The input half needs more than it gets at 847 ps relative to
+the output half, because the injection decision and the lane select keep their logic depth
+while the period shrinks, so the split moves towards the input half.
+
+.. list-table:: Hop budget at 800 ps
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period less setup uncertainty, 800 - 25
+     - 775
+   * - link allowance L
+     - 100
+   * - both halves, 775 - 100
+     - 675
+   * - input half, injection decision and select
+     - 370
+   * - output half, hop register to port
+     - 305
+   * - ring port input delay, 775 - 370
+     - 405
+   * - ring port output delay, 775 - 305
+     - 470
+
+Both port delays are tighter than the 359 ps of the target table, as at 847 ps.
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is revision B's, with three changes for timing applied after revision B's
+patches. None of them moves a pipeline stage, the pick loop or a port's cycle behaviour, and
+none adds a timing exception.
+
+.. list-table:: Timing changes of the grade
+   :header-rows: 1
+   :widths: 25 75
+
+   * - change
+     - logic
+   * - pop count last
+     - The reorder buffer computes its read pointer, count and head-slot updates for each pop
+       count (0, 1 or 2) from its registers, and the pop count from the pick selects among
+       them. The hold request selects between two count thresholds by the write valid in the
+       same way.
+   * - strap lane flags
+     - Each source's arrival-lane flags (``from_cw``, ``from_ccw``, ``from_own``) are
+       registers loaded at every ``core_clk`` edge from ``stop_id``, as ``stop_id_core`` is,
+       so the subtract and compare leave the write-data path. The strap is static while
+       ``core_rst_n`` is high, so the flags hold the values that the compare gave.
+   * - lane insert
+     - Each ring lane makes the injection decision for its own hop registers from both
+       lanes' inputs (``insert_armed``, ``other_valid``, ``other_source`` and the other
+       lane's last source), in place of one decision shared by both lanes.
+
+Cells and clock trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis takes LVT before RVT, which gives LVT flops with 24 to 31 ps of setup in place of
+42 ps. The clock trees are built from SLVT buffers, which shortens the insertion delay and
+with it the share of the capture skew that the derates take. SLVT stays below 28% of the
+instances without taps. Repair on the global routes keeps 15 ps of setup margin for what
+detailed routing adds.
