@@ -33,3 +33,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 031_release_101_signoff_b,signoff_b,21.0,0,9.9,0,0,10338,80407,5573563
 032_release_101_runs,release,20.9,0,9.9,0,0,10338,80407,eb0ae16
 032_release_101_runs_b,release_b,21.0,0,9.9,0,0,10338,80407,eb0ae16
+033_grade_trial_first,placement,-71.0,-27600,,,,,,uncommitted on bf8e8c0
+033_grade_trial_425_450,placement,-34.6,-4700,,,,,,uncommitted on 67d7aef
+033_grade_trial_405_470,placement,-20.2,-2085,1.5,,,,,67d7aef
+034_grade_signoff,signoff_1250,4.2,0,9.7,0,0,10417,80699,38ba1a5
