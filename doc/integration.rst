@@ -213,3 +213,53 @@ exceptions given with ``-through`` or ``-to``, so a model can be tighter than th
 timing on the strap and reset paths. The memory macros have typical views only, so every
 figure through them is an estimate with a 10% derate. The ring hop between two stops is
 timed flat from the netlist and SPEF (``make two-stop``), not from the models.
+
+Speed grade srs_stop_1250
+-------------------------
+
+The grade takes the same place in the chip floorplan as revision A: the same outline,
+keep-out and pins, shape for shape, so sixteen grade stops abut on the ring as before. Its
+function is revision B's, with CONTROL[0] SINGLE_PICK and the clear-owner update of
+READ_SHARED, so the register ring sees the same registers as on revision B. It is a layout
+of its own, and the chip must time it with its own models.
+
+.. list-table:: What changes for the chip at the grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - revision A and B
+     - grade
+   * - ``core_clk`` period
+     - 847 ps
+     - 800 ps, 25 ps setup uncertainty as before
+   * - ring port constraints
+     - 411 ps in, 511 ps out
+     - 405 ps in, 470 ps out, with the same 100 ps link allowance
+   * - cluster port budgets
+     - 340 ps in and out
+     - 321 ps in and out in the functional mode, 340 ps while shifting
+   * - ``cfg_clk`` and register ring
+     - 5 ns, 2.5 ns budgets
+     - unchanged
+   * - clock insertion delay, ``core_clk``, slow corner
+     - 352.4 to 403.3 ps
+     - 275.3 to 307.8 ps, because the tree is built from SLVT buffers
+   * - power, typical corner, workload
+     - 205.7 mW
+     - 218.8 mW, 188.6 mW of it in the macros
+   * - static IR drop
+     - 2.54%
+     - 2.69% of the 3% limit
+
+The ring output half of a hop is shorter at the grade (305 ps from the hop register to the
+port), so a link between two grade stops must fit in the same 100 ps as before.
+
+``make layout-views-1250`` writes the grade's views to ``build/srs_stop_1250/views``, with
+the same files as revision A's, and ``make signoff-1250`` adds its sign-off excerpts and ``compare_views.txt``. The comparison
+with revision A's views finds the same 865 pins, directions and shapes, and the same 1,732
+arcs in every model. The timing values differ, and 1,157 of the 3,480 tables of the slow model
+have another load index, because the grade's output drivers are other cells. The
+largest change in a table of the same index is at ``ring_ccw_slot_out[24]``, whose fall
+transition at the largest load of the table drops from 1,013.1 ps to 280.2 ps at the slow
+corner, because the grade drives that port with a stronger cell.
