@@ -7,7 +7,9 @@ vector that all stops merge over an 8-cycle window, and feeds the snoops two per
 in that order, to an eight-bank snoop filter that covers the four L2 caches of its
 cluster. The filter forwards each snoop to the cores that must see it and reports a
 decision to the response network. The same block is placed 16 times. Kit ASAP7,
-`core_clk` 1.18 GHz (847 ps), `cfg_clk` 200 MHz, 24 SRAM macros.
+`core_clk` 1.18 GHz (847 ps), `cfg_clk` 200 MHz, 24 SRAM macros. The speed grade
+`srs_stop_1250` is a layout of revision B's function at 1.25 GHz (800 ps) in revision A's
+outline and pins; it is not signed off (Open).
 
 ![routed layout](doc/images/routed.png)
 
@@ -24,37 +26,45 @@ figures are recorded in `runs/signoff.csv` and the excerpts in `runs/signoff/run
 and `runs/signoff/run_031_b.txt`. Revision A is the layout of run 025
 (`runs/025_owner_register_place.rst`), and revision B is its metal-only respin
 (`make revb`, `runs/027_single_pick_repeater.rst`). Where a figure comes from another run,
-the cell names it.
+the cell names it. The grade's figures come from run 034 (`runs/034_grade_signoff.rst`):
+`make signoff-1250 SIGNOFF_ARGS=--record` on commit 38ba1a5, which ended SIGNOFF OPEN with
+24 checks passed and every project check passed. The open checks are the bench, coverage,
+mutants and gate-level simulation, all from one run of the locked testbench that fails at
+800 ps (Open). Its excerpts are in `runs/signoff/run_034_1250.txt`.
 
-| target | specification | revision A (run 031, commit 5573563) | revision B (run 031, commit 5573563) |
-|---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +21.0 ps at sign-off; +0.7 ps in the ECO's extraction, change 1 +171.1 ps, change 2 +458.0 ps |
-| hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +9.9 ps at sign-off; +10.2 ps in the ECO's extraction, change 1 +40.9 ps, change 2 +27.5 ps |
-| electrical limits (slew, capacitance) | library and SDC limits | met at every pin in both modes and all corners, worst slew 0.254 ns of 0.32 ns | the same; the ECO stage also checks every net that it touches |
-| pick-loop setup slack | at least 100 ps | +183.4 ps on the sign-off parasitics | +183.4 ps on the sign-off parasitics |
-| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +122.5 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | setup +122.4 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way |
-| ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | same constraints |
-| throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | 1995; 993 while SINGLE_PICK is set, 1994 after it clears |
-| window close to decision | at most 8 cycles | 7 | 7 |
-| die area | at most 56,422 um2 | 56,421.1 um2, die 300.24 x 187.92 um (1.60:1) | outline frozen, equal to revision A |
-| instances | about 80,000 | 80,407 with 8,465 taps (71,918 cells and 24 macros without taps and fillers) | the same instances, none added, removed, moved or resized |
-| synthesized cells | | 52,637 (52,275 logic cells; first synthesis: 48,969) | 52,722 for the patched RTL, which only the equivalence check uses |
-| SRAM macros | 24 | 16 x 64x64 two-port, 8 x 256x256 single-port | same |
-| utilization, aspect | starting 62%, about 1.6:1 | 62.4% at the floorplan, 67.5% of the core with cells, taps and macros at the end | same |
-| keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | no cell, no signal wire or via below M6 | every layer below V1 equal to revision A |
-| signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | ECO wires from V1 up, 184 nets rerouted |
-| spares | at least 1.5%, within 30 um | 1,591 (1.98%) in 43 groups, farthest cell 28.7 um | 14 used (change 1: 2 AND2, change 2: 9 gates and 3 flops), 1,534 left |
-| gates per change | at most 30 | | change 1: 2, change 2: 12 |
-| scan | 16 chains | 15 on `core_clk` (702 to 705 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | chains unchanged, all 16 shift in simulation of the routed netlist |
-| SLVT share | at most 28% | 21.6% of the instances without taps | same cells |
-| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 352.4-403.3 ps at all 10,586 sinks, 364.1-384.6 ps at the 40 macro clock pins; `cfg_clk` 206.7-216.0 ps; at sign-off the port registers lie within 14.8 ps of the mean | clock tree frozen |
-| static IR drop | at most 3% per rail | 2.54% | 2.54% |
-| power, typical corner, workload | | 205.7 mW, 178.3 mW of it in the macros | 205.7 mW |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | none unknown in a four-state simulation of the patched RTL and the routed netlist |
-| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches | 100% of lines, 99.3% of branches |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic, also by the main bench alone |
-| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 (`make equiv-final`); sign-off's equiv and rtl checks pass | routed netlist equal to the patched RTL with `scan_en` at 0 (`make equiv-b`); sign-off's equiv and rtl checks pass |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked against the netlist, DEF and constraints | all written and checked; the same pins and arcs as revision A, with timing values that move by up to 91.2 ps at `reg_ring_in[0]` (integration notes) |
+| target | specification | revision A (run 031, commit 5573563) | revision B (run 031, commit 5573563) | grade `srs_stop_1250` (run 034, commit 38ba1a5) |
+|---|---|---|---|---|
+| `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +21.0 ps at sign-off; +0.7 ps in the ECO's extraction, change 1 +171.1 ps, change 2 +458.0 ps | 800 ps: +4.2 ps at sign-off over both modes and all corners; +1.0 ps in the flow's own extraction |
+| hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +9.9 ps at sign-off; +10.2 ps in the ECO's extraction, change 1 +40.9 ps, change 2 +27.5 ps | +9.7 ps at sign-off; +10.1 ps in the flow |
+| electrical limits (slew, capacitance) | library and SDC limits | met at every pin in both modes and all corners, worst slew 0.254 ns of 0.32 ns | the same; the ECO stage also checks every net that it touches | met at every pin in both modes and all corners |
+| pick-loop setup slack | at least 100 ps | +183.4 ps on the sign-off parasitics | +183.4 ps on the sign-off parasitics | +155.7 ps on the sign-off parasitics |
+| ring hop between two abutted stops, 100 ps link allowance | fits the cycle at both corners | setup +122.5 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | setup +122.4 ps at the slow corner, hold +16.0 ps at the fast corner, on all 104 links each way | setup +79.3 ps, hold +41.0 ps over both corners, on all 104 links each way |
+| ring ports | 380 ps in and out | constrained at 411 ps in and 511 ps out (100 ps link allowance) | same constraints | 359 ps at the grade: constrained at 405 ps in and 470 ps out (100 ps link allowance) |
+| throughput | at least 1980 snoops per 1000 cycles | 1995 (forward-heavy 1997, bursts of three 2000) | 1995; 993 while SINGLE_PICK is set, 1994 after it clears | 1995; 992 while SINGLE_PICK is set, 2000 after it clears |
+| window close to decision | at most 8 cycles | 7 | 7 | 7 |
+| die area | at most 56,422 um2 | 56,421.1 um2, die 300.24 x 187.92 um (1.60:1) | outline frozen, equal to revision A | revision A's outline and pins, 56,421.1 um2 |
+| instances | about 80,000 | 80,407 with 8,465 taps (71,918 cells and 24 macros without taps and fillers) | the same instances, none added, removed, moved or resized | 80,699 with 8,465 taps (72,210 cells and 24 macros without taps and fillers) |
+| synthesized cells | | 52,637 (52,275 logic cells; first synthesis: 48,969) | 52,722 for the patched RTL, which only the equivalence check uses | 54,959 (54,297 logic cells), both changes built from logic |
+| SRAM macros | 24 | 16 x 64x64 two-port, 8 x 256x256 single-port | same | same |
+| utilization, aspect | starting 62%, about 1.6:1 | 62.4% at the floorplan, 67.5% of the core with cells, taps and macros at the end | same | 67.6% of the core with cells, taps and macros at the end |
+| keep-out 50 x 40 um, south, one third from the west | no cells, no M1-M5 | no cell, no signal wire or via below M6 | every layer below V1 equal to revision A | no cell, no signal wire or via below M6 |
+| signal layers | M2 to M7 | no wire on M1 off the pins, none on M8 or M9 | ECO wires from V1 up, 184 nets rerouted | no wire on M1 off the pins, none on M8 or M9 |
+| spares | at least 1.5%, within 30 um | 1,591 (1.98%) in 43 groups, farthest cell 28.7 um | 14 used (change 1: 2 AND2, change 2: 9 gates and 3 flops), 1,534 left | 1,634 (2.02%) in 43 groups, farthest cell 29.1 um |
+| gates per change | at most 30 | | change 1: 2, change 2: 12 | no spare used; both changes are logic |
+| scan | 16 chains | 15 on `core_clk` (702 to 705 flops), 1 on `cfg_clk` (130 flops), all shift in simulation | chains unchanged, all 16 shift in simulation of the routed netlist | 15 on `core_clk` (706 to 710 flops), 1 on `cfg_clk` (131 flops), all shift in simulation of the routed netlist |
+| SLVT share | at most 28% | 21.6% of the instances without taps | same cells | 24.2% of the instances without taps |
+| clock trees, slow corner, no derates | SRAM clock pins balanced with the flops | `core_clk` 352.4-403.3 ps at all 10,586 sinks, 364.1-384.6 ps at the 40 macro clock pins; `cfg_clk` 206.7-216.0 ps; at sign-off the port registers lie within 14.8 ps of the mean | clock tree frozen | `core_clk` 275.3-307.8 ps at all 10,644 sinks, 277.9-303.9 ps at the 40 macro clock pins; `cfg_clk` 146.1-152.9 ps |
+| static IR drop | at most 3% per rail | 2.54% | 2.54% | 2.69% |
+| power, typical corner, workload | | 205.7 mW, 178.3 mW of it in the macros | 205.7 mW | 218.8 mW at 800 ps, 188.6 mW of it in the macros |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and the routed netlist | none unknown in a four-state simulation of the patched RTL and the routed netlist | none unknown in a four-state simulation of the grade's RTL and the routed netlist |
+| coverage | at least 90% of lines and of branches | 100% of lines, 99.3% of branches | 100% of lines, 99.3% of branches | not measured: one run of the locked testbench fails at 800 ps (Open) |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | 28 of 30, 19 of 20 in control logic, also by the main bench alone | not measured, for the same reason |
+| equivalence | | routed netlist equal to the RTL with `scan_en` at 0 (`make equiv-final`); sign-off's equiv and rtl checks pass | routed netlist equal to the patched RTL with `scan_en` at 0 (`make equiv-b`); sign-off's equiv and rtl checks pass | routed netlist equal to the grade's RTL with `scan_en` at 0 (`make equiv-final-1250`); sign-off's equiv and rtl checks pass |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked against the netlist, DEF and constraints | all written and checked; the same pins and arcs as revision A, with timing values that move by up to 91.2 ps at `reg_ring_in[0]` (integration notes) | all written and checked; the same pins and arcs as revision A, 1,157 of 3,480 tables with another load index (integration notes) |
+
+The grade's routed layout (`make image-final-1250`):
+
+![grade routed layout](doc/images/routed_1250.png)
 
 Revision B's ECO, drawn by `make image-revb`: the 29 nets that it rewired, by layer, with
 the spare groups' tie nets left out, and the 14 spares that it used (the ECO of run 027,
@@ -97,6 +107,19 @@ notes (`doc/integration.rst`) describe each file and revision B's register bit.
 | `layer_comparison.txt` | revision B: every layer below V1 and every placement against revision A |
 | `spares.txt` | revision B: the spares used by each change and those left, by kind, clock and place |
 | `compare_views.txt` | revision B: its views against revision A's at the pins |
+
+The grade's hand-off holds the same files, written by `make layout-views-1250` to
+`build/srs_stop_1250/views`; `make signoff-1250` adds its sign-off excerpts and
+`compare_views.txt`, its views against revision A's at the pins.
+
+## Release 1.1
+
+Release 1.1 is not made. It would add the grade to both revisions, and needs one
+`make signoff` from a clean checkout that gives SIGNOFF PASS for all three configurations,
+then the three release runs. The grade gives SIGNOFF OPEN, because one run of the locked
+testbench fails at 800 ps (Open), so neither step was run for it. Release 1.0.1 stands for
+both revisions; the commits after it leave their routed netlists unchanged (run 034 rebuilt
+revision A's to acd6b2c9bf277f76, and CI builds both).
 
 ## RTL freeze
 
@@ -142,9 +165,28 @@ Closed:
 - both revisions signed off in run 031 (`make signoff` from a clean checkout of 5573563),
   with every project check passed, and `signoff/pending` empty;
 - the release runs of both configurations (run 032), the hand-off of both revisions, and
-  release 1.0.1.
+  release 1.0.1;
+- the speed grade `srs_stop_1250` at 800 ps in revision A's outline and pins: its
+  constraints (`constraints/srs_stop_1250/`), flow settings (`flow/settings/`), three
+  timing changes of revision B's RTL (`grade_1250/`, applied after `eco/`), and the same
+  flow stages driven by make variables (`make final-1250`); setup +4.2 ps and hold +9.7 ps
+  at sign-off, and every project check of revision A passing on it (`make signoff-1250`,
+  run 034).
 
-Open: no check of the sign-off or of the project fails. Not run or listed as a miss:
+Open:
+- the grade is not signed off. Run `test=revb_resets,seed=16` of the locked testbench fails
+  at 800 ps on the grade's RTL and on revision B's released RTL alike, and passes at 799,
+  801 and 847 ps. The testbench drives `core_rst_n` at a `core_clk` falling edge and records
+  `core_port` 0.3 of a cycle later, and at 800 ps the register write that releases
+  `core_port` falls exactly on that falling edge, so the testbench's reset model runs one
+  cycle ahead of the stop (run 034). The testbench is locked, so the bench, coverage,
+  mutants and gate-level checks of the grade stay in `signoff/pending`, and coverage and
+  mutants are not measured;
+- release 1.1 is not made, and no `make signoff` of all three configurations was run;
+- the grade's three timing changes are checked against revision B's behaviour only by the
+  fifteen passing runs of the locked testbench; no equivalence check compares the two RTLs.
+
+Revisions A and B: no check of the sign-off or of the project fails. Not run or listed as a miss:
 - the sign-off DRC runs on 118 of the die's 589 windows, as the command draws them;
 - three mutants survive on both revisions (the regfile model's read data, head slot 2's
   empty flag and an entry of the dispatcher's second successor table). The sign-off command
@@ -155,6 +197,10 @@ Open: no check of the sign-off or of the project fails. Not run or listed as a m
   pace with more than one snoop a pair or with ready toggling;
 - CI runs the scan shift simulation and the four-state reset check of revision A only, and
   the two-stop timing of neither; `make signoff` runs all three on both revisions;
+- for the grade, CI runs the lock, design and bench checks and the flow to the final layout
+  with the slack, floorplan, layout, equivalence and early checks. It leaves out the
+  grade's views and their comparison, scan shift simulation, four-state check, two-stop
+  timing, clock report and pick loop, which `make signoff-1250` runs;
 - `make signoff` peaks at about 37 GB of the machine's 47 GB with both revisions side by
   side.
 
@@ -165,12 +211,13 @@ Open: no check of the sign-off or of the project fails. Not run or listed as a m
 | `rtl/` | the RTL, one module per file; `rtl/files.f` is the compile order, `rtl/models/` the behavioural models of the two SRAM macros |
 | `tb/` | the self-checking top-level testbench and its reference model (`tb/README.rst`), the scan shift simulation (`tb/scan/`), the four-state reset check (`tb/xcheck/`) and the property checks of the dispatcher and the reorder buffer (`tb/formal/`) |
 | `model/` | the two Murphi ordering models (`make model`, outside CI) |
-| `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final, and the hand-off views (`make views`, described in the integration notes) |
+| `constraints/` | one SDC per mode, `func` and `shift`, and the grade's own in `constraints/srs_stop_1250/` |
+| `flow/` | the layout stages: floorplan, scan swap, power grid, placement with spares and scan stitching, clock trees, global route, detailed route, ECO, final, and the hand-off views (`make views`, described in the integration notes); `flow/settings/` holds the grade's settings by stage |
+| `grade_1250/` | the speed grade: the three timing changes of its RTL as patches, applied after `eco/` (`make rtl-1250`) |
 | `eco/` | revision B: the RTL of each change as a patch to `rtl/`, and the metal-only ECO stage on the routed base (`make revb`) |
 | `scripts/` | the project's own checks: floorplan, routed layout, clock report, two-stop timing, pick loop, kept nets, slack, hand-off views, equivalence netlist, setup path families, layout pictures of both revisions, and revision B's layer comparison, gate count and spares list |
 | `tests/cases/` | the bad inputs on which each of the project's checks is seen to fail |
-| `signoff/` | the sign-off configurations of both revisions, the locked limits and the list of open items (`signoff/pending`) |
+| `signoff/` | the sign-off configurations of both revisions and the grade, the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review, ordering models |
 | `runs/` | the run table `runs/runs.csv`, the sign-off figures `runs/signoff.csv` with report excerpts in `runs/signoff/`, and a record of each run that decided something |
 | `tools/` | the make include and scripts that name the team's tools, with their versions (`tools/README.rst`) |
@@ -203,4 +250,7 @@ and every project check of both revisions, side by side once the shared results 
 (1 h 52 min in run 031, and up to about 37 GB of memory); `make scan-sim-b`, `make xcheck-b`
 and `make two-stop-b` run revision B's three alone. `make bench` runs
 the testbench alone, `make bench-revb` the revision B bench, `make revb` the revision B ECO,
-`make image-revb` its picture, `make model` the Murphi models.
+`make image-revb` its picture, `make model` the Murphi models. CI also runs the grade's part
+(`make ci-grade`) beside revision A's. `make STAGE-1250` runs a flow stage of the grade
+(`make final-1250` builds it to the final layout), and `make signoff-1250` its whole
+sign-off and project checks (64 minutes in run 034).
