@@ -8,7 +8,10 @@ further cases found by reading the plan against the requirements. Row S5 was fou
 trial of the revision B ECO on the routed base of run 022, and row S6 by the same trial on
 run 023. Each fix changed the architecture, so each changed plan was reviewed again with
 only the requirements and the plan in hand: rows D1 to D7 are the findings on the
-registered clear-owner flag, rows E1 to E7 those on the permit register. The last column names
+registered clear-owner flag, rows E1 to E7 those on the permit register. Rows G1 to G3 are
+the findings of a review of the speed grade's three timing changes, made with only the
+specification, the interface and the changes in hand. It found no case in which a port or
+register differs from revision B's, with a pop count of at most 2. The last column names
 the run that covers each fix. Bench runs are named by their test (``+test=``), and each of
 them is also repeated from random register and memory contents by ``make bench-random``.
 Flow runs are named by their row in the run table.
@@ -303,3 +306,25 @@ Flow runs are named by their row in the run table.
      - minor
      - the integration notes require the cfg reset to end before the core reset does
      - not simulated: the four-state reset check runs revision A only
+   * - G1
+     - A pop count of 3 would be taken as 2 by the grade's reorder buffer, while revision
+       B's accepts 3 when three head entries are held. The change's reason, that the pop
+       count never exceeds the head count, does not exclude 3.
+     - minor
+     - none in the RTL: the dispatcher picks at most two snoops a cycle, so the pop count is
+       never 3; an assertion of that in the reorder buffer is not yet added
+     - an equivalence run of the two reorder buffers with the pop count at most 2, made in
+       the review and not kept in the repository; bench runs of run 034
+   * - G2
+     - The grade's hold request differs from revision B's when more than 67 entries are
+       held.
+     - minor
+     - none: the hold rule stops the source before that count, and the overflow assertion
+       holds the bound
+     - bench run ``stall``; not proved in the repository
+   * - G3
+     - The strap lane flags add 50 flops without reset.
+     - minor
+     - none: they load from the strap at every edge and are static while ``core_rst_n`` is
+       high, as ``stop_id_core`` is; they are in the scan chains
+     - four-state reset check of run 034

@@ -185,7 +185,9 @@ Open:
 - release 1.1 is not made, and no `make signoff` of all three configurations was run;
 - the grade's three timing changes are checked against revision B's behaviour only by the
   fifteen passing runs of the locked testbench; no equivalence check compares the two RTLs,
-  and the design review holds no row for them yet.
+  a review of the three changes (design review, rows G1 to G3) found no port or register
+  that differs with a pop count of at most 2, and its equivalence runs are not kept in the
+  repository.
 
 Revisions A and B: no check of the sign-off or of the project fails. Not run or listed as a miss:
 - the sign-off DRC runs on 118 of the die's 589 windows, as the command draws them;
