@@ -323,8 +323,7 @@ Flow runs are named by their row in the run table.
        holds the bound
      - bench run ``stall``; not proved in the repository
    * - G3
-     - The strap lane flags add 50 flops without reset.
+     - The changes add 50 flops without reset.
      - minor
-     - none: they load from the strap at every edge and are static while ``core_rst_n`` is
-       high, as ``stop_id_core`` is; they are in the scan chains
-     - four-state reset check of run 034
+     - none: each loads at every ``core_clk`` edge, and every flop is in a scan chain
+     - four-state reset check of run 034, with no control output unknown after reset
