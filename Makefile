@@ -534,20 +534,6 @@ signoff-b: | $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
 	if [ -n "$$failed" ]; then echo "signoff-b: failed:$$failed"; exit 1; fi; \
 	echo "signoff-b: the sign-off run of revision B and the project's checks on it ran and passed"
 
-# the whole sign-off of each revision and the project's own checks on it. Every shared result is
-# built first, so that the two revisions can then run side by side without writing the same
-# files. Every check runs, and the target fails at the end if any failed or could not run.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
-.PHONY: signoff signoff-a
-signoff: | $(FINAL_DONE) $(VIEWS_DONE) $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
-	@mkdir -p build/signoff; failed=""; \
-	{ $(MAKE) --no-print-directory signoff-a 2>&1 | sed -u 's/^/A: /'; exit $${PIPESTATUS[0]}; } & a=$$!; \
-	{ $(MAKE) --no-print-directory signoff-b 2>&1 | sed -u 's/^/B: /'; exit $${PIPESTATUS[0]}; } & b=$$!; \
-	wait $$a || failed="$$failed signoff-a"; \
-	wait $$b || failed="$$failed signoff-b"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off runs of both revisions and the project's checks ran and passed"
-
 # speed grade srs_stop_1250: revision B's function with core_clk at 800 ps, in revision A's outline
 # and at its pin positions. The grade's RTL is revision B's copy with the grade's own patches on top,
 # and its flow is the same stages with its own constraints, settings and build folder.
@@ -633,6 +619,31 @@ signoff-1250: | final-1250 layout-views-1250 $(GRADE_RTL_DONE)
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-1250: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1250: the sign-off run of the grade and the project's checks on it ran and passed"
+
+# the whole sign-off of revisions A and B and of the speed grade, and the project's own checks on
+# each. Every shared result is built first, so that the three lanes can then run side by side
+# without writing the same files. Each lane's sign-off run takes SIGNOFF_LANE_JOBS jobs, so that
+# the three fit the machine's memory; the memory in use is sampled every 5 s and its peak printed.
+# Every check runs, and the target fails at the end if any failed or could not run.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_LANE_JOBS ?= 3
+.PHONY: signoff signoff-a
+signoff: | $(FINAL_DONE) $(VIEWS_DONE) $(REVB_DONE) $(RTL_B_DONE) $(SYNTH_B_DONE) $(VIEWS_B_DONE)
+	$(MAKE) --no-print-directory rtl-1250 final-1250 layout-views-1250
+	@mkdir -p build/signoff; failed=""; \
+	scripts/memory_peak.sh $$$$ build/signoff/memory_peak.txt & m=$$!; \
+	{ $(MAKE) --no-print-directory signoff-a SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) 2>&1 | sed -u 's/^/A: /'; exit $${PIPESTATUS[0]}; } & a=$$!; \
+	{ $(MAKE) --no-print-directory signoff-b SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) 2>&1 | sed -u 's/^/B: /'; exit $${PIPESTATUS[0]}; } & b=$$!; \
+	{ $(MAKE) --no-print-directory signoff-1250 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) 2>&1 | sed -u 's/^/G: /'; exit $${PIPESTATUS[0]}; } & g=$$!; \
+	wait $$a || failed="$$failed signoff-a"; \
+	wait $$b || failed="$$failed signoff-b"; \
+	wait $$g || failed="$$failed signoff-1250"; \
+	kill $$m 2>/dev/null; wait $$m; \
+	if [ -s build/signoff/memory_peak.txt ]; then \
+	  echo "signoff: memory in use peaked at $$(cat build/signoff/memory_peak.txt) MiB (free, sampled every 5 s)"; \
+	else failed="$$failed memory-peak"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the three sign-off runs and the project's checks on each ran, and none failed; each lane's verdict line says whether it is signed off"
 
 # the grade's part of CI: its function checks, and its flow through the final layout with the
 # checks that CI runs on revision A's; revision A's floorplan and revision B's RTL come first
