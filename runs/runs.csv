@@ -37,3 +37,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 033_grade_trial_425_450,placement,-34.6,-4700,,,,,,uncommitted on 67d7aef
 033_grade_trial_405_470,placement,-20.2,-2085,1.5,,,,,67d7aef
 034_grade_signoff,signoff_1250,4.2,0,9.7,0,0,10417,80699,38ba1a5
+035_release_11_signoff,signoff,20.9,0,9.9,0,0,10338,80407,bc9e81f
+035_release_11_signoff_b,signoff_b,21.0,0,9.9,0,0,10338,80407,bc9e81f
+035_release_11_signoff_1250,signoff_1250,4.2,0,9.7,0,0,10417,80699,bc9e81f
+036_release_11_runs,release,20.9,0,9.9,0,0,10338,80407,bc9e81f
+036_release_11_runs_b,release_b,21.0,0,9.9,0,0,10338,80407,bc9e81f
+036_release_11_runs_1250,release_1250,4.2,0,9.7,0,0,10417,80699,bc9e81f
