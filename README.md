@@ -15,24 +15,25 @@ outline and pins; it is not signed off (Open).
 
 ## Targets and results
 
-Both revisions are signed off. Their figures come from run 031
-(`runs/031_release_101_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 5573563, which rebuilt revision A from synthesis to GDS, applied the
-revision B ECO to it, and ran both sign-off configurations and every project check of both
-revisions, revision B's scan shift simulation, four-state reset check and two-stop timing
-included. Both sign-off runs ended SIGNOFF PASS, revision A with 28 checks passed and
-revision B with 29 (frozen judges revision B alone), and every project check passed. The
-figures are recorded in `runs/signoff.csv` and the excerpts in `runs/signoff/run_031_a.txt`
-and `runs/signoff/run_031_b.txt`. Revision A is the layout of run 025
-(`runs/025_owner_register_place.rst`), and revision B is its metal-only respin
-(`make revb`, `runs/027_single_pick_repeater.rst`). Where a figure comes from another run,
-the cell names it. The grade's figures come from run 034 (`runs/034_grade_signoff.rst`):
-`make signoff-1250 SIGNOFF_ARGS=--record` on commit 38ba1a5, which ended SIGNOFF OPEN with
-24 checks passed and every project check passed. The open checks are the bench, coverage,
-mutants and gate-level simulation, all from one run of the locked testbench that fails at
-800 ps (Open). Its excerpts are in `runs/signoff/run_034_1250.txt`.
+Both revisions are signed off, and the grade is not. The figures come from run 035
+(`runs/035_release_11_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit bc9e81f with an empty build folder, which rebuilt revision A from
+synthesis to GDS, applied the revision B ECO to it, built the grade from its RTL to its
+hand-off views, and ran the three sign-off configurations and every project check of each
+side by side. Revision A ended SIGNOFF PASS with 27 checks passed and revision B with 28
+(frozen judges revision B alone); the grade ended SIGNOFF OPEN with 23 passed. In that
+checkout the lock check had no lock to compare, and counts as not applicable; the release
+runs compared it (Release 1.1). Every project check of all three passed. The open checks of
+the grade are the bench, coverage, mutants and gate-level simulation, all from one run of
+the locked testbench that fails at 800 ps (Open). Every figure of run 035 equals that of run
+031 (revisions A and B, commit 5573563) and run 034 (the grade, commit 38ba1a5), and the
+routed netlists are the same. The figures are recorded in `runs/signoff.csv` and the
+excerpts in `runs/signoff/run_035_a.txt`, `run_035_b.txt` and `run_035_1250.txt`. Revision
+A is the layout of run 025 (`runs/025_owner_register_place.rst`), and revision B is its
+metal-only respin (`make revb`, `runs/027_single_pick_repeater.rst`). Where a figure comes
+from another run, the cell names it.
 
-| target | specification | revision A (run 031, commit 5573563) | revision B (run 031, commit 5573563) | grade `srs_stop_1250` (run 034, commit 38ba1a5) |
+| target | specification | revision A (run 035, commit bc9e81f) | revision B (run 035, commit bc9e81f) | grade `srs_stop_1250` (run 035, commit bc9e81f) |
 |---|---|---|---|---|
 | `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +21.0 ps at sign-off; +0.7 ps in the ECO's extraction, change 1 +171.1 ps, change 2 +458.0 ps | 800 ps: +4.2 ps at sign-off over both modes and all corners; +1.0 ps in the flow's own extraction |
 | hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +9.9 ps at sign-off; +10.2 ps in the ECO's extraction, change 1 +40.9 ps, change 2 +27.5 ps | +9.7 ps at sign-off; +10.1 ps in the flow |
@@ -114,12 +115,25 @@ The grade's hand-off holds the same files, written by `make layout-views-1250` t
 
 ## Release 1.1
 
-Release 1.1 is not made. It would add the grade to both revisions, and needs one
-`make signoff` from a clean checkout that gives SIGNOFF PASS for all three configurations,
-then the three release runs. The grade gives SIGNOFF OPEN, because one run of the locked
-testbench fails at 800 ps (Open), so neither step was run for it. Release 1.0.1 stands for
-both revisions; the commits after it leave their routed netlists unchanged (run 034 rebuilt
-revision A's to acd6b2c9bf277f76, and CI builds both).
+Release 1.1 is commit bc9e81f, which holds the sign-off record of run 035. It delivers
+revisions A and B, signed off as in release 1.0.1, and the speed grade `srs_stop_1250`,
+which is not signed off: its layout meets every timing, layout, power and physical check at
+800 ps, and the bench, coverage, mutant and gate-level checks stay open because run
+`test=revb_resets,seed=16` of the locked testbench fails at 800 ps (Open). `signoff run
+--release` ran on the three configurations from a clean checkout of that commit, with an
+empty build folder (run 036, `runs/036_release_11_runs.rst`):
+
+| configuration | release verdict | mutants by the design's own bench |
+|---|---|---|
+| `signoff/srs_stop.toml` (revision A) | SIGNOFF PASS, 29 passed, record 21 of 21 | 28 of 30, 19 of 20 in control logic |
+| `signoff/srs_stop_b.toml` (revision B) | SIGNOFF PASS, 30 passed, record 20 of 20 | 28 of 30, 19 of 20 in control logic |
+| `signoff/srs_stop_1250.toml` (grade) | SIGNOFF FAIL, 25 passed, record 19 of 19; failed: bench, coverage, mutants, gatesim | not measured: the failing run fails with no mutant on |
+
+A release admits nothing open, so the grade's four open checks fail it. Both revisions
+rebuild to the routed netlists of release 1.0.1 (acd6b2c9bf277f76 and 4ba55bb5e33bd0c1),
+and the grade to 627902217885987d. Against release 1.0.1, release 1.1 adds the grade's
+constraints, settings, RTL patches and make targets, and runs the grade in `make signoff`
+as a third lane. The commits after bc9e81f add run records and this README.
 
 ## RTL freeze
 
@@ -171,7 +185,12 @@ Closed:
   timing changes of revision B's RTL (`grade_1250/`, applied after `eco/`), and the same
   flow stages driven by make variables (`make final-1250`); setup +4.2 ps and hold +9.7 ps
   at sign-off, and every project check of revision A passing on it (`make signoff-1250`,
-  run 034).
+  run 034);
+- one `make signoff` from a clean checkout of bc9e81f that runs the three configurations
+  and every project check of each side by side (run 035): revisions A and B SIGNOFF PASS,
+  the grade SIGNOFF OPEN on the locked testbench's run only, all project checks passed,
+  memory peak recorded; the release runs of the three configurations (run 036), and
+  release 1.1.
 
 Open:
 - the grade is not signed off. Run `test=revb_resets,seed=16` of the locked testbench fails
@@ -179,10 +198,11 @@ Open:
   801 and 847 ps. The testbench drives `core_rst_n` at a `core_clk` falling edge and records
   `core_port` 0.3 of a cycle later, and at 800 ps the register write that releases
   `core_port` falls exactly on that falling edge, so the testbench's reset model runs one
-  cycle ahead of the stop (run 034). The testbench is locked, so the bench, coverage,
+  cycle ahead of the stop (run 034; the same in runs 035 and 036). The testbench is locked, so the bench, coverage,
   mutants and gate-level checks of the grade stay in `signoff/pending`, and coverage and
   mutants are not measured;
-- release 1.1 is not made, and no `make signoff` of all three configurations was run;
+- release 1.1 goes out with the grade not signed off: its release run ends SIGNOFF FAIL on
+  those four checks (run 036);
 - the grade's three timing changes are checked against revision B's behaviour only by the
   fifteen passing runs of the locked testbench; no equivalence check compares the two RTLs,
   a review of the three changes (design review, rows G1 to G3) found no port or register
@@ -203,9 +223,10 @@ Revisions A and B: no check of the sign-off or of the project fails. Not run or 
 - for the grade, CI runs the lock, design and bench checks and the flow to the final layout
   with the slack, floorplan, layout, equivalence and early checks. It leaves out the
   grade's views and their comparison, scan shift simulation, four-state check, two-stop
-  timing, clock report and pick loop, which `make signoff-1250` runs;
-- `make signoff` peaks at about 37 GB of the machine's 47 GB with both revisions side by
-  side.
+  timing, clock report and pick loop, which `make signoff` and `make signoff-1250` run;
+- `make signoff` peaked at 46,094 MiB of the machine's 47 GiB with the three configurations
+  side by side at three jobs each (run 035), which leaves little room; a swap file added
+  after that peak as a guard stayed unused.
 
 ## Layout of the repository
 
@@ -249,8 +270,9 @@ and routed-layout checks; the scan shift simulation, the four-state reset check 
 property checks of the dispatcher and the reorder buffer; revision B's layer comparison, gate
 count and spares list; and the refusal of a bad input by each of the floorplan, kept-net,
 view, scan, reset, property, gate and spares checks. `make signoff` runs the whole sign-off
-and every project check of both revisions, side by side once the shared results are built
-(1 h 52 min in run 031, and up to about 37 GB of memory); `make scan-sim-b`, `make xcheck-b`
+and every project check of both revisions and the grade, in three lanes side by side once
+the shared results are built, three sign-off jobs each (`SIGNOFF_LANE_JOBS`), and prints the
+peak of the memory in use (2 h 43 min and 46,094 MiB in run 035); `make scan-sim-b`, `make xcheck-b`
 and `make two-stop-b` run revision B's three alone. `make bench` runs
 the testbench alone, `make bench-revb` the revision B bench, `make revb` the revision B ECO,
 `make image-revb` its picture, `make model` the Murphi models. CI also runs the grade's part
