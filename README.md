@@ -226,7 +226,9 @@ Revisions A and B: no check of the sign-off or of the project fails. Not run or 
   timing, clock report and pick loop, which `make signoff` and `make signoff-1250` run;
 - `make signoff` peaked at 46,094 MiB of the machine's 47 GiB with the three configurations
   side by side at three jobs each (run 035), which leaves little room; a swap file added
-  after that peak as a guard stayed unused.
+  after that peak as a guard stayed unused. The release runs of the three configurations at
+  four jobs each took up to 3,127 MiB of that swap file beside 46,742 MiB of memory (run
+  036), so they need three jobs each, or a swap file, on this machine.
 
 ## Layout of the repository
 
