@@ -341,7 +341,7 @@ signoff-a: | $(FINAL_DONE) $(VIEWS_DONE)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	python3 scripts/signoff_excerpts.py build/signoff/$(TOP) $(VIEWS)/signoff_excerpts.txt || failed="$$failed excerpts"; \
 	for target in equiv-final check-kept-final check-views scan-sim xcheck check-layout clock-report two-stop pick-loop-signoff \
-	  formal-second-table formal-read-hold formal-head-slot; do \
+	  formal-second-table formal-read-hold formal-head-slot bench-random; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-a: failed:$$failed"; exit 1; fi; \
@@ -372,11 +372,21 @@ ci:
 	$(MAKE) floorplan rtl-1250
 	( $(MAKE) signoff-function > build/ci_function.log 2>&1; echo $$? > build/ci_function.status ) & \
 	( $(MAKE) ci-grade > build/ci_grade.log 2>&1; echo $$? > build/ci_grade.status ) & \
+	( $(MAKE) ci-random > build/ci_random.log 2>&1; echo $$? > build/ci_random.status ) & \
 	$(MAKE) ci-layout; status=$$?; wait; \
 	echo "signoff-function:"; cat build/ci_function.log; \
 	echo "ci-grade:"; cat build/ci_grade.log; \
-	[ $$status -eq 0 ] && [ "$$(cat build/ci_function.status)" = 0 ] && [ "$$(cat build/ci_grade.status)" = 0 ]
-	@echo "ci: 43 passed, 0 failed"
+	echo "ci-random:"; cat build/ci_random.log; \
+	[ $$status -eq 0 ] && [ "$$(cat build/ci_function.status)" = 0 ] && [ "$$(cat build/ci_grade.status)" = 0 ] \
+	  && [ "$$(cat build/ci_random.status)" = 0 ]
+	@echo "ci: 45 passed, 0 failed"
+
+# the random-start runs of revision A and their refusing case, beside the other parts of CI
+.PHONY: ci-random
+ci-random:
+	$(MAKE) -j 2 $(TB_RANDOM) $(TB_RANDOM_BAD)
+	$(MAKE) bench-random
+	$(MAKE) bench-random-refuses
 
 # the layout part of CI, which runs beside the sign-off command's function checks
 .PHONY: ci-layout

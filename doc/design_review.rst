@@ -139,9 +139,11 @@ Flow runs are named by their row in the run table.
      - serious
      - every row zeroed after each core reset, in 256 cycles, with inject and evict ready
        low until it is done
-     - random-start runs of every bench test (``make bench-random``), bench run
+     - random-start runs of every bench test (``make bench-random``), with the RTL's
+       assertions checked from the first edge of the internal core reset, bench run
        ``reset_core``. With the zeroing removed, the ``workload`` run failed 307 checks
-       from a random start.
+       from a random start. The random-start runs refuse the RTL with one dispatcher
+       register left without reset (``make bench-random-refuses``).
    * - S3
      - At 411 ps each way the two halves of a hop take the whole 822 ps, leaving nothing
        for the wire at the ring's turns or for clock skew between stops when 16 stops

@@ -45,20 +45,52 @@ bench-sim:
 	$(call TB_RUN_ALL,$(SIM_BENCH) $(TB_TOP) $(TB_MODELS) $(TB_RTL) $(TB_FILES),$(TB_BUILD)/sim)
 
 # every run again from random register and memory contents (two draws), so that a filter row
-# left uncleared after reset shows as wrong decisions; assertions are off until reset has acted
+# left uncleared after reset shows as wrong decisions. tb/random_start.sv holds the RTL's
+# assertions off until the first edge of the internal core reset, and every run must say that
+# they were turned on
 TB_RANDOM := $(TB_BUILD)/random/V$(TB_TOP)
+TB_RANDOM_FILES := $(TB_FILES) tb/random_start.sv
+TB_RANDOM_ARGS := +verilator+rand+reset+2
 
-$(TB_RANDOM): $(TB_FILES) $(TB_MODELS) $(TB_RTL) rtl/files.f
-	@mkdir -p $(TB_BUILD)/random
+define TB_RANDOM_BUILD
+	@mkdir -p $(dir $(1))
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --x-initial unique --x-assign unique -j 4 --top-module $(TB_TOP) --Mdir $(TB_BUILD)/random -o V$(TB_TOP) \
-	  $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/random/build.log 2>&1 \
-	  || { tail -n 30 $(TB_BUILD)/random/build.log; exit 1; }
+	  --x-initial unique --x-assign unique -j 4 --top-module $(TB_TOP) --Mdir $(dir $(1)) -o V$(TB_TOP) \
+	  $(TB_MODELS) $(2) $(TB_RANDOM_FILES) > $(dir $(1))build.log 2>&1 \
+	  || { tail -n 30 $(dir $(1))build.log; exit 1; }
+endef
 
-.PHONY: bench-random
+define TB_RANDOM_ON
+	@missing=$$(grep -L '^random start: assertions on at ' $(1)/*.log); \
+	[ -z "$$missing" ] || { echo "assertions never turned on in:"; echo "$$missing"; exit 1; }
+endef
+
+$(TB_RANDOM): $(TB_RANDOM_FILES) $(TB_MODELS) $(TB_RTL) rtl/files.f
+	$(call TB_RANDOM_BUILD,$@,$(TB_RTL))
+
+.PHONY: bench-random bench-random-refuses
 bench-random: $(TB_RANDOM)
-	$(call TB_RUN_ALL,$(TB_RANDOM) +verilator+rand+reset+2 +verilator+seed+7 +verilator+noassert,$(TB_BUILD)/random/seed7)
-	$(call TB_RUN_ALL,$(TB_RANDOM) +verilator+rand+reset+2 +verilator+seed+8 +verilator+noassert,$(TB_BUILD)/random/seed8)
+	$(call TB_RUN_ALL,$(TB_RANDOM) $(TB_RANDOM_ARGS) +verilator+seed+7,$(TB_BUILD)/random/seed7)
+	$(call TB_RUN_ALL,$(TB_RANDOM) $(TB_RANDOM_ARGS) +verilator+seed+8,$(TB_BUILD)/random/seed8)
+	$(call TB_RANDOM_ON,$(TB_BUILD)/random/seed7)
+	$(call TB_RANDOM_ON,$(TB_BUILD)/random/seed8)
+
+# the random-start runs must refuse the RTL with the dispatcher's port_loaded left without reset,
+# on the assertion that it equals the loaded flag; the runs pass it with the assertions off
+TB_RANDOM_BAD := $(TB_BUILD)/random_unreset/V$(TB_TOP)
+TB_RANDOM_BAD_RTL := $(patsubst rtl/dispatcher.sv,$(TB_BUILD)/random_unreset/dispatcher.sv,$(TB_RTL))
+
+$(TB_RANDOM_BAD): $(TB_RANDOM_FILES) $(TB_MODELS) $(TB_RTL) rtl/files.f tests/cases/random_start_unreset_load.py
+	@mkdir -p $(dir $@)
+	python3 tests/cases/random_start_unreset_load.py rtl/dispatcher.sv $(dir $@)dispatcher.sv
+	$(call TB_RANDOM_BUILD,$@,$(TB_RANDOM_BAD_RTL))
+
+bench-random-refuses: $(TB_RANDOM_BAD)
+	-$(call TB_RUN_ALL,$(TB_RANDOM_BAD) $(TB_RANDOM_ARGS) +verilator+seed+7,$(dir $(TB_RANDOM_BAD))seed7)
+	-$(call TB_RUN_ALL,$(TB_RANDOM_BAD) $(TB_RANDOM_ARGS) +verilator+seed+8,$(dir $(TB_RANDOM_BAD))seed8)
+	line=$$(grep -n 'assert (port_loaded == loaded)' $(dir $(TB_RANDOM_BAD))dispatcher.sv | cut -d: -f1); \
+	grep -h -m 1 "dispatcher.sv:$$line: Assertion failed in $(TB_TOP).dut.dispatch" $(dir $(TB_RANDOM_BAD))seed*/*.log \
+	  | sed 's/^\[[0-9]*\] //' | sort | uniq -c | grep .
 
 # revision B: the RTL with both changes of the respin applied, and the bench built with REVISION_B
 TB_REVB_RTL := $(addprefix build/revb/,$(TB_RTL))
