@@ -65,4 +65,4 @@ reason = "the core side holds the counter copy while the request is high; the sh
 [[crossing]]
 scheme = "static"
 from = ["stop_id"]
-reason = "the strap is tied at the chip top and never changes while core_rst_n is high; reg_ring reads it on cfg_clk for STOP_ID and the packet match"
+reason = "the strap is tied at the chip top and changes only while core_rst_n and cfg_rst_n both hold their domains in reset; reg_ring reads it on cfg_clk for STOP_ID and the packet match, and in cfg reset those registers are unused or their output valid is low"

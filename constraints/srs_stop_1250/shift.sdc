@@ -76,9 +76,9 @@ set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
 set strap [get_ports stop_id*]
 set_input_delay {*}$cfg -max 2500 -add_delay $strap
 set_input_delay {*}$cfg -min 0 -add_delay $strap
-# the strap is static while core_rst_n is high, so its paths into the other clock's registers
-# keep a bound of one cfg_clk period in place of the crossing bound below, which the other
-# clock's input delay alone would break
+# the strap changes only while core_rst_n and cfg_rst_n both hold their domains in reset, so its
+# paths into the other clock's registers keep a bound of one cfg_clk period in place of the
+# crossing bound below, which the other clock's input delay alone would break
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -through $strap -to [get_clocks cfg_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $strap -to [get_clocks core_clk]
 
