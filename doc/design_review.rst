@@ -16,10 +16,6 @@ the run that covers each fix. Bench runs are named by their test (``+test=``), a
 them is also repeated from random register and memory contents by ``make bench-random``.
 Flow runs are named by their row in the run table.
 
-.. note:: Rows R6 and R7 are covered only in part, because the revision B bench run,
-   equivalence check and sign-off are still to be made. Each row gets its result when its
-   run is recorded.
-
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 33 20
@@ -34,8 +30,8 @@ Flow runs are named by their row in the run table.
        moved one 16-bit decision a cycle. The backlog stalled the dispatcher at half the
        rate, 1,000 snoops per 1000 cycles.
      - serious
-     - 8-bit decision fields, two lane fields per transfer in global order, per-core
-       forward queues that take both lanes
+     - 8-bit decision fields, two lane fields per transfer in global order, the forwards
+       of both lanes kept with their pair in the result stage
      - bench runs ``workload`` (``snoops_per_kcycle``) and ``bursts`` (rates of runs of
        three and of sequential lines, goal 1980)
    * - R2
@@ -82,8 +78,8 @@ Flow runs are named by their row in the run table.
      - serious
      - the bit gates the second pick through one kept net at the pick loop's input,
        driven by a tie-high cell in revision A
-     - kept-net check of the synthesized netlist (the net stands). The revision B bench
-       run is not made yet.
+     - kept-net check of the synthesized netlist (the net stands), revision B bench run
+       ``revb_single``
    * - R7
      - Both respin changes touched the one-cycle pick loop. A spare gate up to 30 um away
        adds about 80 to 100 ps at SS, and nothing may be resized, so a base loop closed
@@ -92,8 +88,8 @@ Flow runs are named by their row in the run table.
      - READ_SHARED holds its bank two cycles in revision A already, so change 1 acts at
        E4. The base closes the loop with at least 100 ps of slack, with a spare group in
        the dispatcher.
-     - pick loop slack in the base: +171.5 ps in the flow's extraction and +182.0 ps on the
-       parasitics of its sign-off run (run 022). Revision B sign-off is not made yet.
+     - pick loop slack on the parasitics of the sign-off run: +183.4 ps in revision A and
+       in revision B (run 035)
    * - R8
      - With 380 ps budgets each half of a hop may take 442 ps, so two abutted stops need
        884 ps against 822 ps.
@@ -163,8 +159,8 @@ Flow runs are named by their row in the run table.
        kept through synthesis to every bank, with the nets ``read_shared`` and ``apply``
        kept for the one AND gate of change 1
      - kept-net check of the synthesized netlist, which was seen to fail on a netlist
-       whose ``second_pick_permit`` was a plain constant. The revision B equivalence check
-       is not made yet.
+       whose ``second_pick_permit`` was a plain constant. The routed netlist of revision B
+       is equal to the patched RTL (``make equiv-b``).
    * - S5
      - Change 1 drives each lane's clear-owner tree from apply AND read_shared. apply
        arrives about 457 ps after the clock edge at the slow corner (it waits for the
@@ -246,7 +242,8 @@ Flow runs are named by their row in the run table.
      - minor
      - the plan states it. The revision B bench runs exercise the logic.
      - bench runs ``revb_owner`` and ``revb_evict`` exercise the logic on revision B.
-       Coverage and mutants of revision B come with its own sign-off run, not made yet.
+       Revision B's sign-off run measures its coverage and mutants (100% of lines, 99.3% of
+       branches, 28 of 30 mutants, run 035).
    * - D7
      - A READ_SHARED that finds its owner only in a victim entry does not clear it, and the
        plan did not say so.

@@ -39,8 +39,10 @@ Stop numbers
 
 ``stop_id`` is a strap. Stop k gets the number k, so the clockwise neighbour of stop k
 has the number k+1 modulo 16, and the 16 numbers are all different. The strap must be
-constant while ``core_rst_n`` is high, and it may change only while the core reset is
-asserted. The STOP_ID register reads the strap pins directly, without a synchronizer.
+constant whenever either domain is out of reset, so it may change only while both
+domains are in reset, from the start of the internal reset of each ("Snoop ring stop
+interface", section "Reset at the ports"). The STOP_ID register and the register ring's
+packet match read the strap pins directly, without a synchronizer.
 
 Clocks and resets
 -----------------
@@ -55,10 +57,12 @@ at fewer than 16 stops is not allowed. After the release each stop writes zero t
 row of its filter in 256 cycles, and the cluster ports take no request or report until
 that is done.
 
-Each reset passes two flops inside the block. The domain enters reset at the second edge
-that samples the port low, and its valid and ready outputs fall in the cycle after that
-edge. In the two cycles before, the stop still takes requests and reports, and these are
-lost with the reset. The cluster must count a transfer in those cycles as lost.
+Each reset passes two flops inside the block. A domain is in reset from the edge after
+the first edge that samples its port low until the edge after the first edge that
+samples it high, so a port low at n edges gives n cycles of reset. Its valid and ready
+outputs fall in the cycle after the first of these edges. In the two cycles before, the
+stop still takes requests and reports, and these are lost with the reset. The cluster
+must count a transfer in those cycles as lost.
 
 ``cfg_rst_n`` is active low and synchronous to ``cfg_clk``, and it may be applied at one
 stop alone. While it is asserted at a stop, every register ring packet that passes that

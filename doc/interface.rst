@@ -198,7 +198,7 @@ in it.
      - 4
      - in
      - strap
-     - this stop's number, constant while ``core_rst_n`` is high
+     - this stop's number, constant whenever either domain is out of reset
    * - ``scan_en``
      - 1
      - in
@@ -280,8 +280,9 @@ The same format is used on the ring, on ``cluster_inject_data`` and on
 
 A BACK_INVALIDATE sent on ``cluster_snoopN_data`` has the victim's line, opcode 15, the
 stop's ``stop_id`` as requester stop, requester core 0, transaction ID 0 and valid parity.
-An injected opcode 15 is handled as READ_ONCE. An injected snoop with bad parity is
-carried and ordered like any other and gives a parity error at each stop.
+An injected opcode 15 is handled as READ_ONCE. The cluster must not inject opcode 15.
+An injected snoop with bad parity is carried and ordered like any other and gives a
+parity error at each stop.
 
 Eviction report
 ~~~~~~~~~~~~~~~
@@ -436,13 +437,16 @@ ignore writes, and so do the bits not listed below.
 
 The reset column gives the value after a cfg reset. The counters behind the snapshot
 registers are in ``core_clk``. A core reset clears them, and they count while the
-synchronized COUNT_ENABLE is 1. SNOOPS, FORWARDS and PARITY_ERRORS count the lane fields
-leaving the ordered result stage, 0 to 2 a cycle.
+synchronized COUNT_ENABLE is 1. SNOOPS, FORWARDS and PARITY_ERRORS count a pair's lane
+fields at its E6 edge ("Snoop ring stop specification", section "Pipeline and latency"),
+0 to 2 a cycle, whether or not the decision port takes them, and HOLD_WINDOWS counts a
+close that saw hold at the edge after the close.
 
 A snapshot copies all four counters at one ``core_clk`` edge between the write and the
 fall of STATUS[0], so a testbench compares exact counts once traffic has stopped. Write
-SNAPSHOT only while STATUS[0] is 0. The STOP_ID read is a static crossing, because the
-strap is constant while the core runs.
+SNAPSHOT only while STATUS[0] is 0. Read while STATUS[0] is 1, a snapshot register gives
+its previous value. The STOP_ID read is a static crossing, because the strap is constant
+whenever either domain is out of reset.
 
 Register ring packets
 ---------------------
@@ -464,15 +468,16 @@ Register ring packets
 Reset at the ports
 ------------------
 
-Each reset port passes two flops before it acts. A domain is in reset from the second
-rising edge of its clock that samples the port low until the second edge that samples it
-high. The valid and ready outputs of the domain are gated by the internal reset, so they
-are 0 from the first cycle of the internal reset, and none of its ports accepts a transfer
-then. The ring outputs are zero from the edge after. In the two cycles between the fall of
-the reset port and the start of the internal reset the domain runs on, and a transfer it
-accepts in them is lost with the reset. The first cycle out of reset is the one between
-edges t0+1 and t0+2, where t0 is the first edge of the domain's clock that samples its
-reset port high.
+Each reset port passes two flops before it acts. A domain is in reset from the edge
+after the first edge of its clock that samples its port low until the edge after the
+first edge that samples it high, so a port low at n edges gives n cycles of reset. The
+valid and ready outputs of the domain are gated by the internal reset, so they are 0
+from the first cycle of the internal reset, and none of its ports accepts a transfer
+then. The ring outputs are zero from the edge after. In the two cycles between the fall
+of the reset port and the start of the internal reset the domain runs on, and a transfer
+it accepts in them is lost with the reset. The first cycle out of reset is the one
+between edges t0+1 and t0+2, where t0 is the first edge of the domain's clock that
+samples its reset port high.
 
 The table gives the ports while the internal reset is active and after its release.
 
@@ -535,7 +540,8 @@ Requests that meet
        core and line is queued waits until the report is issued. The report is applied
        two cycles after issue, before the request's lookup, so a presence set by the
        request stays set. For a request injected at or before the edge that accepts the
-       report, the order is free.
+       report, the order is free. The cluster must have the report accepted no later than
+       the edge that accepts the request.
    * - a back-invalidation against a later snoop of the victim
      - The victim entry matches every later lookup of the line until each holder's
        marked report has been applied. The later snoop is forwarded to the cores left in

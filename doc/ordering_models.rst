@@ -671,12 +671,13 @@ testbench can replay it, with the outcome expected under the rules of the specif
    for room. Expected: the holder's acknowledgment frees the entry and the allocation
    goes in the cycles that follow. If the acknowledgment left the entry in place, the
    allocation and everything ordered after it would wait for ever.
-10. Credit returned before the forwards (``filter_early_credit``). Core 1 and core 0 hold
-    X. Core 1 drops X and requests it with WRITE_UNIQUE, which is forwarded to core 0
-    while core 0 holds its forward port's ready low. Expected: the pair's credit stays
-    taken until core 0 has taken the forward, and the dispatcher stops when all credits
-    are taken. If the credit returned with the decision, forwards of pairs that have left
-    the result stage would outgrow its storage.
+10. Credit returned before the forwards (``filter_early_credit``). Core 1 and core 0
+    hold X. Core 1 drops X and requests it with WRITE_UNIQUE, which is forwarded to core
+    0 while core 0 holds its forward port's ready low. Expected: the pair's credit stays
+    taken until the forward has been loaded into core 0's port register, and the
+    dispatcher stops when all credits are taken. If the credit returned with the
+    decision, forwards of pairs that have left the result stage would outgrow its
+    storage.
 11. Flag without the lookup bit (``filter_revb_no_lookup_bit``). Core 1 reads X with
     READ_SHARED and drops it. Its report waits, because core 0's READ_UNIQUE of X and then
     a remote READ_SHARED of line Y in the same bank take the bank first, both in lane 0.

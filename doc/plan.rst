@@ -52,7 +52,7 @@ the block in "Snoop ring stop integration notes".
      - 256 x 256 single-port macro, compare, update, victim buffer
    * - ``cluster_out``
      - 1
-     - ordered results, per-core forward queues, decision port
+     - ordered results, a forward port register per core, decision port
    * - ``cluster_in``
      - 1
      - inject and eviction queues, same-line check
@@ -528,8 +528,8 @@ is written at the same edge. The bank is busy for this second cycle, and the SRA
 output stays unchanged in a write cycle. A hit is a valid way with an equal tag. A victim
 entry matches when it has presence bits and holds the line.
 
-The present cores are the presence bits of the hit way OR those of a matching victim
-entry, read before the update. The lookup finds a hit owner when the hit way or the
+The present cores are the presence bits of the hit way OR those of every matching victim
+entry, read before the update. The lookup finds a hit owner when the hit way or any
 matching victim entry has its owner bit set. The forward mask is
 
 * for the read class, the present cores if a hit owner was found, and no core otherwise,
@@ -546,13 +546,13 @@ For the write class shared is 0.
 Allocation and replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A miss with allocate takes the lowest-index invalid way of the set and writes the tag with
-the set_presence and set_owner flags. If all eight ways are valid, the victim is the way
-at the bank's replacement pointer. The pointer is 3 bits, 0 after reset, and advances by
-one after every victim eviction. The victim's line (its tag with this set and this bank),
-presence and owner move into a free victim buffer entry, and a BACK_INVALIDATE for the
-victim line is forwarded to each core in the victim's presence, right after the
-allocating snoop in that core's order.
+A miss with allocate takes the lowest-index invalid way of the set and writes the tag
+with the set_presence and set_owner flags. If all eight ways are valid, the victim is
+the way at the bank's replacement pointer. The pointer is 3 bits, 0 after reset, and
+advances by one after every victim eviction. The victim's line (its tag with this set
+and this bank), presence and owner move into the lowest-numbered free victim buffer
+entry, and a BACK_INVALIDATE for the victim line is forwarded to each core in the
+victim's presence, right after the allocating snoop in that core's order.
 
 Victim buffer
 ~~~~~~~~~~~~~
@@ -612,12 +612,12 @@ line therefore finds the eviction applied.
 
 ``cluster_out`` takes the registered results of both lanes, keeps them in global order
 and drives the decision port and the four forward ports. One transfer on the decision
-port carries the two lane fields of a dispatch pair, lane 0 in bits 7:0. Each forward
-port has a queue that takes both lanes forwarding to the same core and the
-BACK_INVALIDATE that follows each of them. Order between different ports is free. When
-the result buffering is full the dispatcher stops, so a core that holds its ready low
-backs up through the dispatcher into the reorder buffers and raises hold. No snoop is
-lost.
+port carries the two lane fields of a dispatch pair, lane 0 in bits 7:0. The forward
+items of a pair, both lanes forwarding to the same core and the BACK_INVALIDATE that
+follows each of them, wait in the pair's result stage entry, and each forward port has
+one register. Order between different ports is free. When the result buffering is full
+the dispatcher stops, so a core that holds its ready low backs up through the dispatcher
+into the reorder buffers and raises hold. No snoop is lost.
 
 Pipeline and latency
 --------------------
@@ -721,11 +721,11 @@ pass unchanged. Flit formats and packet rules are given in "Snoop ring stop inte
      - 16-bit saturating snapshots of parity errors and of closes that saw hold
 
 STOP_ID reads the strap pins directly. This is a static crossing into ``cfg_clk``,
-because the strap is constant while the core runs. The counters are in ``core_clk``, are
-cleared by a core reset and count while the synchronized COUNT_ENABLE is 1. SNOOPS and
-FORWARDS wrap, and PARITY_ERRORS and HOLD_WINDOWS saturate. ``cluster_out`` gives the
-decision events at the ordered result stage and ``window_order`` a pulse at each close
-that saw hold.
+because the strap is constant whenever either domain is out of reset. The counters are
+in ``core_clk``, are cleared by a core reset and count while the synchronized
+COUNT_ENABLE is 1. SNOOPS and FORWARDS wrap, and PARITY_ERRORS and HOLD_WINDOWS
+saturate. ``cluster_out`` gives the decision events at the ordered result stage and
+``window_order`` a pulse at each close that saw hold.
 
 A valid flit that follows a cycle without a valid flit, or the end of the cfg reset, is
 taken as a header, and the master leaves at least one idle cycle between packets, so a
@@ -744,13 +744,14 @@ until the shadow registers are loaded, and a write to SNAPSHOT while it is 1 is 
 Reset of one domain
 -------------------
 
-Either reset alone leaves the other domain running. A domain is in reset from the second
-rising edge of its clock that samples its reset port low until the second edge that
-samples it high. The valid and ready outputs of the domain are gated by the internal
-reset, so they are 0 from the first cycle of the internal reset, and no port of the
-domain accepts a transfer. The ring outputs are zero from the edge after. In the two
-cycles between the fall of the reset port and the start of the internal reset the domain
-runs on, and what it accepts in them is lost with the reset.
+Either reset alone leaves the other domain running. A domain is in reset from the edge
+after the first edge of its clock that samples its reset port low until the edge after
+the first edge that samples it high, so a port low at n edges gives n cycles of reset.
+The valid and ready outputs of the domain are gated by the internal reset, so they are 0
+from the first cycle of the internal reset, and no port of the domain accepts a
+transfer. The ring outputs are zero from the edge after. In the two cycles between the
+fall of the reset port and the start of the internal reset the domain runs on, and what
+it accepts in them is lost with the reset.
 
 A core reset clears the queues, buffers, counters and pipeline registers of the core
 domain and drops their contents. The ring outputs are all zero (empty slots and zero
@@ -1060,14 +1061,16 @@ Result credits
 
 The result stage holds 8 entries, each for the results of one dispatch pair, and the
 dispatcher counts its credits per pair. A pick cycle with one or two snoops takes one
-credit, which returns when the pair's decisions and forwards have left the result
-buffering. With all ready inputs high, a credit taken in pick cycle p returns at the
-transfer at the end of cycle p+5 (E2 at the end of p, E6 at the end of p+4) and can be
-used again in cycle p+6. A pick in every cycle over this round trip of 6 cycles needs 6
-credits. The other 2 cover two cycles of added latency on the result path, such as a
-transport register added in placement. A core that takes fewer than two forwards a cycle
-slows the dispatcher through the credits, and the forward-heavy run records the rate
-reached.
+credit, which returns at the edge after the pair's decision and forwards have all been
+loaded into the port registers, whether or not the ports have taken them. With all ready
+inputs high that is the transfer at the end of cycle p+5 for a credit taken in pick
+cycle p (E2 at the end of p, E6 at the end of p+4), and the credit can be used again in
+cycle p+6. While a port is held, up to 9 pairs are picked and not taken: 8 in the result
+stage and one in the port registers. A pick in every cycle over the round trip of 6
+cycles needs 6 credits. The other 2 cover two cycles of added latency on the result
+path, such as a transport register added in placement. A core that takes fewer than two
+forwards a cycle slows the dispatcher through the credits, and the forward-heavy run
+records the rate reached.
 
 Revision B
 ----------
