@@ -40,9 +40,11 @@ Stop numbers
 ``stop_id`` is a strap. Stop k gets the number k, so the clockwise neighbour of stop k
 has the number k+1 modulo 16, and the 16 numbers are all different. The strap must be
 constant whenever either domain is out of reset, so it may change only while both
-domains are in reset, from the start of the internal reset of each ("Snoop ring stop
-interface", section "Reset at the ports"). The STOP_ID register and the register ring's
-packet match read the strap pins directly, without a synchronizer.
+domains are in reset: from the start of the later of the two internal resets ("Snoop ring
+stop interface", section "Reset at the ports") until the first of ``core_rst_n`` and
+``cfg_rst_n`` rises. The STOP_ID register and the register ring's packet match read the
+strap pins directly, without a synchronizer, and a ``core_clk`` register takes the strap
+at every edge.
 
 Clocks and resets
 -----------------
