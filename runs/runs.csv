@@ -43,3 +43,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 036_release_11_runs,release,20.9,0,9.9,0,0,10338,80407,bc9e81f
 036_release_11_runs_b,release_b,21.0,0,9.9,0,0,10338,80407,bc9e81f
 036_release_11_runs_1250,release_1250,4.2,0,9.7,0,0,10417,80699,bc9e81f
+037_random_start_assertions,bench,,,,,,,,6ea4e26
+038_strap_rule_signoff,signoff,20.9,0,9.9,0,0,10338,80407,5a1e7c8
+038_strap_rule_signoff_b,signoff_b,21.0,0,9.9,0,0,10338,80407,5a1e7c8
+038_strap_rule_signoff_1250,signoff_1250,4.2,0,9.7,0,0,10417,80699,5a1e7c8
