@@ -15,25 +15,24 @@ outline and pins; it is not signed off (Open).
 
 ## Targets and results
 
-Both revisions are signed off, and the grade is not. The figures come from run 035
-(`runs/035_release_11_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit bc9e81f with an empty build folder, which rebuilt revision A from
+Both revisions are signed off, and the grade is not. The figures come from run 038
+(`runs/038_strap_rule_signoff.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 5a1e7c8 with an empty build folder, which rebuilt revision A from
 synthesis to GDS, applied the revision B ECO to it, built the grade from its RTL to its
 hand-off views, and ran the three sign-off configurations and every project check of each
-side by side. Revision A ended SIGNOFF PASS with 27 checks passed and revision B with 28
-(frozen judges revision B alone); the grade ended SIGNOFF OPEN with 23 passed. In that
-checkout the lock check had no lock to compare, and counts as not applicable; the release
-runs compared it (Release 1.1). Every project check of all three passed. The open checks of
-the grade are the bench, coverage, mutants and gate-level simulation, all from one run of
-the locked testbench that fails at 800 ps (Open). Every figure of run 035 equals that of run
-031 (revisions A and B, commit 5573563) and run 034 (the grade, commit 38ba1a5), and the
+side by side. Revision A ended SIGNOFF PASS with 28 checks passed and revision B with 29
+(frozen judges revision B alone); the grade ended SIGNOFF OPEN with 24 passed. Every
+project check of all three passed. The open checks of the grade are the bench, coverage,
+mutants and gate-level simulation, all from one run of the locked testbench that fails at
+800 ps (Open). Every figure of run 038 equals that of run 035 (commit bc9e81f, release 1.1),
+run 031 (revisions A and B, commit 5573563) and run 034 (the grade, commit 38ba1a5), and the
 routed netlists are the same. The figures are recorded in `runs/signoff.csv` and the
-excerpts in `runs/signoff/run_035_a.txt`, `run_035_b.txt` and `run_035_1250.txt`. Revision
+excerpts in `runs/signoff/run_038_a.txt`, `run_038_b.txt` and `run_038_1250.txt`. Revision
 A is the layout of run 025 (`runs/025_owner_register_place.rst`), and revision B is its
 metal-only respin (`make revb`, `runs/027_single_pick_repeater.rst`). Where a figure comes
 from another run, the cell names it.
 
-| target | specification | revision A (run 035, commit bc9e81f) | revision B (run 035, commit bc9e81f) | grade `srs_stop_1250` (run 035, commit bc9e81f) |
+| target | specification | revision A (run 038, commit 5a1e7c8) | revision B (run 038, commit 5a1e7c8) | grade `srs_stop_1250` (run 038, commit 5a1e7c8) |
 |---|---|---|---|---|
 | `core_clk` setup, slow corner, 5% OCV, 25 ps uncertainty | 847 ps | +20.9 ps at sign-off over both modes and all corners; +0.9 ps in the flow's own extraction | +21.0 ps at sign-off; +0.7 ps in the ECO's extraction, change 1 +171.1 ps, change 2 +458.0 ps | 800 ps: +4.2 ps at sign-off over both modes and all corners; +1.0 ps in the flow's own extraction |
 | hold, every corner | 0 ps | +9.9 ps at sign-off; +10.3 ps in the flow (fast corner) | +9.9 ps at sign-off; +10.2 ps in the ECO's extraction, change 1 +40.9 ps, change 2 +27.5 ps | +9.7 ps at sign-off; +10.1 ps in the flow |
@@ -133,7 +132,12 @@ A release admits nothing open, so the grade's four open checks fail it. Both rev
 rebuild to the routed netlists of release 1.0.1 (acd6b2c9bf277f76 and 4ba55bb5e33bd0c1),
 and the grade to 627902217885987d. Against release 1.0.1, release 1.1 adds the grade's
 constraints, settings, RTL patches and make targets, and runs the grade in `make signoff`
-as a third lane. The commits after bc9e81f add run records and this README.
+as a third lane. The commits after bc9e81f change no RTL, cell, wire or timing
+constraint: they restate the strap's waiver and its constraint comments under the
+two-domain rule (integration notes, "Stop numbers"), bring the documents in line with
+the design's behaviour at the ports, and check the RTL's assertions in the random-start
+runs. Run 038 signed the three configurations off again from commit 5a1e7c8 with the
+same verdicts and routed netlists; the release runs were not made again.
 
 ## RTL freeze
 
@@ -157,9 +161,10 @@ Closed:
   permit register that revision B rewires, and revision B's two changes as patches in
   `eco/` (`make rtl-b` applies them to a copy, and `rtl/` stays as revision A);
 - testbench with reference model: twelve runs pass on revision A, also from random register
-  and memory contents, and sixteen on revision B (`make bench-revb`), with directed runs for
-  each revision B behaviour; revision B's twelve main runs catch as many mutants as its whole
-  draw;
+  and memory contents with the RTL's assertions on from the first edge of the internal core
+  reset (`make bench-random`, two draws), and sixteen on revision B (`make bench-revb`), with
+  directed runs for each revision B behaviour; revision B's twelve main runs catch as many
+  mutants as its whole draw;
 - the flow from synthesis to GDS: floorplan, scan swap, power grid, placement with spares
   (a spare group at each lane's clear-owner register) and 16 scan chains, clock trees, global
   and detailed routing with no router violation, an ECO stage on extracted wires, fill, GDS
@@ -172,8 +177,9 @@ Closed:
   reset check, flat timing of two abutted stops, clock-tree report, pick loop on the
   sign-off parasitics, kept nets, slack against the open list, hand-off views and their
   comparison between the revisions, property checks of the dispatcher and the reorder
-  buffer for the three surviving mutants, and revision B's layer comparison, gate count,
-  spares list and the ECO stage's own limit check;
+  buffer for the three surviving mutants, the random-start runs' assertions (a dispatcher
+  register left without reset, `make bench-random-refuses`), and revision B's layer
+  comparison, gate count, spares list and the ECO stage's own limit check;
 - the scan shift simulation, the four-state reset check and the two-stop timing on both
   revisions in `make signoff`, each on its own revision's netlist, parasitics and RTL;
 - both revisions signed off in run 031 (`make signoff` from a clean checkout of 5573563),
@@ -190,7 +196,13 @@ Closed:
   and every project check of each side by side (run 035): revisions A and B SIGNOFF PASS,
   the grade SIGNOFF OPEN on the locked testbench's run only, all project checks passed,
   memory peak recorded; the release runs of the three configurations (run 036), and
-  release 1.1.
+  release 1.1;
+- the strap's static crossing into `cfg_clk`, waived in the three sign-off configurations
+  under the rule that the strap changes only while both domains are in reset, which the
+  interface and integration notes state; the reason rests on reading `reg_ring` (run 038);
+- one `make signoff` from a clean checkout of 5a1e7c8 with those waivers and the
+  random-start runs (run 038): the same verdicts as run 035, with the lock compared and
+  passing in each configuration.
 
 Open:
 - the grade is not signed off. Run `test=revb_resets,seed=16` of the locked testbench fails
@@ -225,10 +237,16 @@ Revisions A and B: no check of the sign-off or of the project fails. Not run or 
   grade's views and their comparison, scan shift simulation, four-state check, two-stop
   timing, clock report and pick loop, which `make signoff` and `make signoff-1250` run;
 - `make signoff` peaked at 46,094 MiB of the machine's 47 GiB with the three configurations
-  side by side at three jobs each (run 035), which leaves little room; a swap file added
-  after that peak as a guard stayed unused. The release runs of the three configurations at
-  four jobs each took up to 3,127 MiB of that swap file beside 46,742 MiB of memory (run
-  036), so they need three jobs each, or a swap file, on this machine.
+  side by side at three jobs each (run 035), and at 47,182 MiB in run 038 with a 16 GiB swap
+  file on the machine, of which about 2 GiB was in use when read by hand; no sampler
+  recorded the swap's peak. The release runs of the three configurations at four jobs each
+  took up to 3,127 MiB of swap beside 46,742 MiB of memory (run 036). On this machine both
+  need a swap file, or fewer jobs;
+- the random-start runs cover revision A only, and the RTL has no assertion in the
+  `cfg_clk` domain;
+- the strap's waiver rests on reading the RTL: no simulation or check of the project shows
+  a strap that moves during reset, and the integration notes' bound on when the strap
+  may move (until the first reset port rises) has no check.
 
 ## Layout of the repository
 
@@ -270,11 +288,12 @@ netlist against the patched RTL; `signoff run --early` on the placed design and 
 command's placement, macro and grid checks on it; the project's floorplan, kept-net, slack
 and routed-layout checks; the scan shift simulation, the four-state reset check and the
 property checks of the dispatcher and the reorder buffer; revision B's layer comparison, gate
-count and spares list; and the refusal of a bad input by each of the floorplan, kept-net,
-view, scan, reset, property, gate and spares checks. `make signoff` runs the whole sign-off
+count and spares list; the random-start runs of every bench entry with the RTL's
+assertions on from reset; and the refusal of a bad input by each of the floorplan, kept-net,
+view, scan, reset, property, random-start, gate and spares checks. `make signoff` runs the whole sign-off
 and every project check of both revisions and the grade, in three lanes side by side once
 the shared results are built, three sign-off jobs each (`SIGNOFF_LANE_JOBS`), and prints the
-peak of the memory in use (2 h 43 min and 46,094 MiB in run 035); `make scan-sim-b`, `make xcheck-b`
+peak of the memory in use (2 h 54 min and 47,182 MiB in run 038); `make scan-sim-b`, `make xcheck-b`
 and `make two-stop-b` run revision B's three alone. `make bench` runs
 the testbench alone, `make bench-revb` the revision B bench, `make revb` the revision B ECO,
 `make image-revb` its picture, `make model` the Murphi models. CI also runs the grade's part
